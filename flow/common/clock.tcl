@@ -223,3 +223,65 @@ proc port_registers {} {
     }
     return [dict keys $found]
 }
+
+# -----------------------------------------------------------------------------
+# Timing view insertion delay
+# -----------------------------------------------------------------------------
+# The timing model states the clock tree path of clk with an ideal driver,
+# short of the flops' arrival when a clock buffer drives the pin, as the
+# top's tree does. The mean arrival with the SDC's driving cell, midway
+# between early and late, is the figure that the port budgets count from and
+# that the top's tree must balance against, so every clock tree path table
+# of clk is set to it, and the arrivals go into a record beside the view.
+proc state_register_latency {lib_file record_file} {
+    set times {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e9} {
+            error "clock: no arrival at [get_full_name $pin]"
+        }
+        lappend times [expr {($early + $late) / 2}]
+    }
+    if {[llength $times] == 0} {
+        error "clock: no register clock pins"
+    }
+    set mean [mean_clock_arrival clk]
+    set lines [list [format "registers %d min_ps %.1f mean_ps %.1f max_ps %.1f" [llength $times] \
+        [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]]
+
+    set file [open $lib_file]
+    set text [read $file]
+    close $file
+    set clock_pin [regexp -inline -indices {pin\("?clk"?\)} $text]
+    if {$clock_pin eq ""} {
+        error "clock: no clk pin in $lib_file"
+    }
+    set start [lindex $clock_pin 0 1]
+    foreach role {min_clock_tree_path max_clock_tree_path} {
+        foreach edge {rise fall} {
+            set arc [string first "timing_type : $role;" $text $start]
+            set pattern [string cat cell_$edge {\([^)]*\)\s*\{\s*values\("([^"]*)"}]
+            if {$arc < 0 || ![regexp -indices -start $arc $pattern $text -> values]} {
+                error "clock: no $role cell_$edge arc of clk in $lib_file"
+            }
+            set old [split [string range $text {*}$values] ,]
+            set new [join [lrepeat [llength $old] [format %.2f $mean]] ,]
+            set text [string replace $text {*}$values $new]
+            lappend lines [format "%s %s was %.1f to %.1f ps" $role $edge [lindex $old 0] [lindex $old end]]
+        }
+    }
+
+    set file [open $lib_file w]
+    puts -nonewline $file $text
+    close $file
+    set file [open $record_file w]
+    puts $file [join $lines \n]
+    close $file
+    foreach line $lines {
+        puts "view latency: $line"
+    }
+}

@@ -2,6 +2,7 @@
 # views.tcl : statistics hand-off views of one corner
 # =============================================================================
 source $::env(FLOW_DIR)/common/design.tcl
+source $::env(FLOW_DIR)/common/clock.tcl
 
 set corner    $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
@@ -14,9 +15,18 @@ set_propagated_clock [all_clocks]
 # -----------------------------------------------------------------------------
 # Parasitics and timing view
 # -----------------------------------------------------------------------------
+# Extraction alone leaves the timer without parasitics, so the SPEF is read
+# back before the timing model is written
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $views_dir/${::level}_$corner.spef
+read_spef $views_dir/${::level}_$corner.spef
 write_timing_model -library_name ${::level}_$corner $views_dir/${::level}_$corner.lib
+
+# Insertion delay with the driving cell on clk
+unset ::env(SDC_FOR_VIEWS)
+read_constraints
+set_propagated_clock [all_clocks]
+state_register_latency $views_dir/${::level}_$corner.lib $views_dir/${::level}_$corner.latency
 
 # -----------------------------------------------------------------------------
 # Abstract, netlist and constraints
@@ -34,7 +44,5 @@ if {$corner eq "slow"} {
         }
     }
     write_verilog -remove_cells $physical_only $views_dir/$::level.v
-    unset ::env(SDC_FOR_VIEWS)
-    read_constraints
     write_sdc $views_dir/$::level.sdc
 }
