@@ -31,7 +31,7 @@ TOP_VIEW_FILES := $(foreach block,lane_pair statistics,build/$(block)/$(TOP_PART
 LAYOUT_UPSTREAM_lane_pair         :=
 LAYOUT_UPSTREAM_statistics        := build/lane_pair/place/outline.txt build/lane_pair/place/pins.txt \
                                      flow/impairment_engine/settings.tcl
-LAYOUT_UPSTREAM_impairment_engine := build/lane_pair/place/outline.txt build/statistics/place/outline.txt \
+LAYOUT_UPSTREAM_impairment_engine := build/lane_pair/place/outline.txt flow/lane_pair/settings.tcl build/statistics/place/outline.txt \
                                      flow/impairment_engine/partitions.tcl $(TOP_VIEW_FILES)
 LAYOUT_BLOCKS_impairment_engine   := lane_pair statistics
 

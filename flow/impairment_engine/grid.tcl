@@ -20,8 +20,15 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 # with the supply pins on M9. The M5 straps continue the lane pairs' strap
 # columns, which the bus pins keep clear of.
 set column_x [dict get [read_record impairment_engine outline.txt] column_x]
+set strap_m5_pitch [level_setting lane_pair strap_m5_pitch]
 set partition_offset [level_setting lane_pair strap_m5_offset]
 set strap_m5_offset [expr {fmod($column_x + $partition_offset, $strap_m5_pitch)}]
+
+# One M9 pair centred over the lane-pair column
+set column_centre [expr {$column_x + [dict get [read_record lane_pair outline.txt] die_width] / 2}]
+set core_x0 [lindex [core_box] 0]
+set pair_half [expr {$strap_m9_width + $strap_m9_spacing / 2}]
+set strap_m9_offset [expr {fmod($column_centre - $pair_half - $core_x0, $strap_m9_pitch)}]
 
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -38,7 +45,7 @@ add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing $strap_m7_sp
 add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -spacing $strap_m8_spacing \
     -pitch $strap_m8_pitch -offset [expr {$strap_m8_pitch / 2}]
 add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -spacing $strap_m9_spacing \
-    -pitch $strap_m9_pitch -offset [expr {$strap_m9_pitch / 2}]
+    -pitch $strap_m9_pitch -offset $strap_m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

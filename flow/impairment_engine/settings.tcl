@@ -28,25 +28,25 @@ set bus_pin_layer      M5
 set rail_width         0.018
 set strap_m5_width     0.12
 set strap_m5_spacing   0.072
-set strap_m5_pitch     10.8
-set strap_m5_offset    5.4
 set strap_m6_width     0.288
 set strap_m6_spacing   0.096
 set strap_m6_pitch     10.8
 set strap_m6_offset    2.7
 
-# Statistics draws its whole current through the M7 straps between M8
-# rails, and at a 40 um M8 pitch the drop there passed the top's 2% share.
-# M8 at 20 um and M7 at 5.4 um halve those spans.
+# Each partition draws its whole current through the M7 straps between M8
+# rails. With M9 pairs 40 um apart the current of a lane pair crossed up to
+# 20 um of M8 and dropped 2.9% on the second top layout, so M9 pairs stand
+# 20 um apart with one pair over the middle of the lane-pair column, and M8
+# pairs 10 um apart.
 set strap_m7_width     0.544
 set strap_m7_spacing   0.256
 set strap_m7_pitch     5.4
 set strap_m8_width     1.6
 set strap_m8_spacing   1.6
-set strap_m8_pitch     20.0
+set strap_m8_pitch     10.0
 set strap_m9_width     1.6
 set strap_m9_spacing   1.6
-set strap_m9_pitch     40.0
+set strap_m9_pitch     20.0
 set macro_halo         1.08
 set tap_distance       25
 

@@ -36,12 +36,14 @@ set bus_pin_layer      M5
 # M6 straps at half the statistics pitch, with the first and last pairs
 # about a micron inside the core, because the bus buffers and their hold
 # cells along the north and south edges draw several times the average
-# current
+# current. M5 straps every 5.4 um keep the M1 and M2 rails' runs to the
+# nearest via stack under 2.7 um, since at 10.8 um the rails above the
+# loss-profile memory dropped 8.3 mV on VSS, over the 1% share.
 set rail_width         0.018
 set strap_m5_width     0.12
 set strap_m5_spacing   0.072
-set strap_m5_pitch     10.8
-set strap_m5_offset    5.4
+set strap_m5_pitch     5.4
+set strap_m5_offset    2.7
 set strap_m6_width     0.288
 set strap_m6_spacing   0.096
 set strap_m6_pitch     5.4
