@@ -62,29 +62,42 @@ set clock [at_mean_arrival clk]
 # logic (a 48-bit compare on port_floor), so they must be out by 450 ps. The
 # event links leave by 450 ps and cross a channel of at most 12 um into
 # statistics, whose input budget is 500 ps.
-set west_inputs [get_ports {core_rst acc_* hold_* tw_* scan_in*}]
-set west_outputs [get_ports {port_open* port_floor* vrd_* scan_out*}]
+#
+# Every functional port is a flop's output, here or in the driving level,
+# so each output holds its old value for at least 20 ps after the clock and
+# each input may count on that. The top meets the same bound at lane pair
+# 0's bus_in, which it takes from its own port. Scan ports keep 0, because
+# they come from the top's ports.
+set west_inputs [get_ports {core_rst acc_* hold_* tw_*}]
+set west_outputs [get_ports {port_open* port_floor* vrd_*}]
 set east_outputs [get_ports {evt_*}]
+set scan_inputs [get_ports {scan_in* scan_en}]
+set scan_outputs [get_ports {scan_out*}]
 set budgets [dict get {
-    func   {west_in 400 west_out 550 east_out 550 bus_in 600 bus_out 550 scan_en 400}
-    layout {west_in 400 west_out 550 east_out 550 bus_in 600 bus_out 550 scan_en 400}
-    shift  {west_in 2000 west_out 2000 east_out 2000 bus_in 2000 bus_out 2000 scan_en 2000}
+    func   {west_in 400 west_out 550 east_out 550 bus_in 600 bus_out 550 scan_in 400 scan_out 550 hold 20}
+    layout {west_in 400 west_out 550 east_out 550 bus_in 600 bus_out 550 scan_in 400 scan_out 550 hold 20}
+    shift  {west_in 2000 west_out 2000 east_out 2000 bus_in 2000 bus_out 2000 scan_in 2000 scan_out 2000 hold 0}
 } $mode]
+set hold [dict get $budgets hold]
 
 # West edge
 set_input_delay  {*}$clock -max [dict get $budgets west_in] $west_inputs
-set_input_delay  {*}$clock -min 0 $west_inputs
-set_input_delay  {*}$clock -max [dict get $budgets scan_en] [get_ports scan_en]
-set_input_delay  {*}$clock -min 0 [get_ports scan_en]
+set_input_delay  {*}$clock -min $hold $west_inputs
 set_output_delay {*}$clock -max [dict get $budgets west_out] $west_outputs
-set_output_delay {*}$clock -min 0 $west_outputs
+set_output_delay {*}$clock -min [expr {-$hold}] $west_outputs
 
 # East edge
 set_output_delay {*}$clock -max [dict get $budgets east_out] $east_outputs
-set_output_delay {*}$clock -min 0 $east_outputs
+set_output_delay {*}$clock -min [expr {-$hold}] $east_outputs
 
 # North and south edges: the bus station
 set_input_delay  {*}$clock -max [dict get $budgets bus_in] [get_ports bus_in*]
-set_input_delay  {*}$clock -min 0 [get_ports bus_in*]
+set_input_delay  {*}$clock -min $hold [get_ports bus_in*]
 set_output_delay {*}$clock -max [dict get $budgets bus_out] [get_ports bus_out*]
-set_output_delay {*}$clock -min 0 [get_ports bus_out*]
+set_output_delay {*}$clock -min [expr {-$hold}] [get_ports bus_out*]
+
+# Scan
+set_input_delay  {*}$clock -max [dict get $budgets scan_in] $scan_inputs
+set_input_delay  {*}$clock -min 0 $scan_inputs
+set_output_delay {*}$clock -max [dict get $budgets scan_out] $scan_outputs
+set_output_delay {*}$clock -min 0 $scan_outputs

@@ -60,16 +60,29 @@ set clock [at_mean_arrival clk]
 # commands and the core reset come from the top's west strip through the
 # channel between lane pairs 1 and 2 (about 150 um with repeaters), and the
 # responses return the same way, so they get the same 500 ps in and 550 ps out.
-set inputs [get_ports {core_rst evt_* cnt_req_* scan_in* scan_en}]
-set outputs [get_ports {cnt_rsp_* stats_ready scan_out*}]
+#
+# Every functional input is driven by a flop in a lane pair or the top, and
+# those levels hold their outputs for 20 ps after the clock, as the outputs
+# here do. Scan ports keep 0, because they come from the top's ports.
+set inputs [get_ports {core_rst evt_* cnt_req_*}]
+set outputs [get_ports {cnt_rsp_* stats_ready}]
+set scan_inputs [get_ports {scan_in* scan_en}]
+set scan_outputs [get_ports {scan_out*}]
 set budgets [dict get {
-    func   {in 500 out 550}
-    layout {in 500 out 550}
-    shift  {in 2000 out 2000}
+    func   {in 500 out 550 hold 20}
+    layout {in 500 out 550 hold 20}
+    shift  {in 2000 out 2000 hold 0}
 } $mode]
+set hold [dict get $budgets hold]
 
 # West edge
 set_input_delay  {*}$clock -max [dict get $budgets in] $inputs
-set_input_delay  {*}$clock -min 0 $inputs
+set_input_delay  {*}$clock -min $hold $inputs
 set_output_delay {*}$clock -max [dict get $budgets out] $outputs
-set_output_delay {*}$clock -min 0 $outputs
+set_output_delay {*}$clock -min [expr {-$hold}] $outputs
+
+# Scan
+set_input_delay  {*}$clock -max [dict get $budgets in] $scan_inputs
+set_input_delay  {*}$clock -min 0 $scan_inputs
+set_output_delay {*}$clock -max [dict get $budgets out] $scan_outputs
+set_output_delay {*}$clock -min 0 $scan_outputs

@@ -25,23 +25,34 @@ vars = { MODE = "shift" }
 # -----------------------------------------------------------------------------
 # Port budgets, one set for all four instances
 # -----------------------------------------------------------------------------
+# Functional outputs hold for 20 ps after the clock, and inputs count on it
 [[timing.port]]
 name      = ["bus_in*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.60]
+input_ns  = [0.02, 0.60]
 
 [[timing.port]]
 name      = ["bus_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [-0.02, 0.55]
 
 [[timing.port]]
-name      = ["core_rst", "acc_*", "hold_*", "tw_*", "scan_in*", "scan_en"]
+name      = ["core_rst", "acc_*", "hold_*", "tw_*"]
+modes     = ["func"]
+input_ns  = [0.02, 0.40]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_en"]
 modes     = ["func"]
 input_ns  = [0.0, 0.40]
 
 [[timing.port]]
-name      = ["port_open*", "port_floor*", "vrd_*", "evt_*", "scan_out*"]
+name      = ["port_open*", "port_floor*", "vrd_*", "evt_*"]
+modes     = ["func"]
+output_ns = [-0.02, 0.55]
+
+[[timing.port]]
+name      = ["scan_out*"]
 modes     = ["func"]
 output_ns = [0.0, 0.55]
 

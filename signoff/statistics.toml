@@ -25,13 +25,24 @@ vars = { MODE = "shift" }
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
+# Functional outputs hold for 20 ps after the clock, and inputs count on it
 [[timing.port]]
-name      = ["core_rst", "evt_*", "cnt_req_*", "scan_in*", "scan_en"]
+name      = ["core_rst", "evt_*", "cnt_req_*"]
+modes     = ["func"]
+input_ns  = [0.02, 0.50]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_en"]
 modes     = ["func"]
 input_ns  = [0.0, 0.50]
 
 [[timing.port]]
-name      = ["cnt_rsp_*", "stats_ready", "scan_out*"]
+name      = ["cnt_rsp_*", "stats_ready"]
+modes     = ["func"]
+output_ns = [-0.02, 0.55]
+
+[[timing.port]]
+name      = ["scan_out*"]
 modes     = ["func"]
 output_ns = [0.0, 0.55]
 
