@@ -13,6 +13,8 @@ SHELL         := /bin/bash
 include tools/tools.mk
 include tools/sim_checks.mk
 include flow/flow.mk
+include scripts/checks.mk
+include scripts/clock_checks.mk
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -55,7 +57,7 @@ SIGNOFF_THREADS ?= 4
 SIGNOFF_STEPS   := handoff route-impairment_engine \
                    signoff-lane_pair signoff-statistics signoff-impairment_engine \
                    scan-shift-lane_pair+scan-shift-statistics+scan-shift-impairment_engine \
-                   reset-x+flat-timing
+                   reset-x+flat-timing+clock-report slvt-share+utilization+channel-widths+ir-split
 
 $(foreach level,$(LEVELS),$(eval signoff-$(level): ; \
     signoff run signoff/$(level).toml -j $$(SIGNOFF_THREADS) --out build/signoff/$(level)))
@@ -91,6 +93,8 @@ help:
 	@echo "signoff                every level to GDS, sign-off of each level and the own checks"
 	@echo "ci                     the steps of continuous integration, with a pass/fail summary"
 	@echo "reset-x, scan-shift    the project's own four-state reset and scan shift simulations"
+	@echo "own-checks             SLVT share, utilization, channel widths and IR split of the last layouts"
+	@echo "clock-report           insertion delay and skew at port registers of every level, by corner and mode"
 	@echo "Tools and their own targets: tools/README.rst; layout stages: flow/flow.mk"
 
 SIGNOFF_PHONY := signoff $(addprefix signoff-,$(LEVELS))

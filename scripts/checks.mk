@@ -1,0 +1,29 @@
+# =============================================================================
+# checks.mk : own checks of the layout targets after sign-off
+# =============================================================================
+# Each check reads what the layout and the sign-off runs left below
+# OWN_CHECKS_BUILD and builds nothing, so a missing file fails the check.
+
+OWN_CHECKS       := slvt-share utilization channel-widths ir-split
+OWN_CHECKS_BUILD ?= build
+OWN_CHECKS_DIR   ?= build/checks_own
+OWN_CHECKS_LEFS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(foreach macro,fakeram7_256x34 fakeram7_128x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# $(1) script, $(2) its arguments
+own_check = mkdir -p $(OWN_CHECKS_DIR); \
+    python3 scripts/$(1).py --build $(OWN_CHECKS_BUILD) $(2) > $(OWN_CHECKS_DIR)/$(1).log 2>&1; \
+    status=$$?; cat $(OWN_CHECKS_DIR)/$(1).log; exit $$status
+
+own_check_slvt-share     = $(call own_check,slvt_share,lane_pair statistics impairment_engine)
+own_check_utilization    = $(call own_check,utilization,--lefs "$(strip $(OWN_CHECKS_LEFS))" lane_pair statistics)
+own_check_channel-widths = $(call own_check,channel_widths,--top impairment_engine --partitions lane_pair statistics)
+own_check_ir-split       = $(call own_check,ir_split,)
+
+$(foreach check,$(OWN_CHECKS),$(eval $(check): ; @$$(own_check_$(check))))
+
+# Every check runs, even after one fails
+own-checks:
+	@failed=0; $(foreach check,$(OWN_CHECKS),( $(own_check_$(check)) ) || failed=1;) exit $$failed
+
+.PHONY: own-checks $(OWN_CHECKS)
