@@ -68,17 +68,19 @@ set clock [at_mean_arrival clk]
 # each input may count on that. The top meets the same bound at lane pair
 # 0's bus_in, which it takes from its own port. Scan ports keep 0, because
 # they come from the top's ports.
+# The bound holds in shift too, because the timer still times the scan
+# flops' data pins there.
 set west_inputs [get_ports {core_rst acc_* hold_* tw_*}]
 set west_outputs [get_ports {port_open* port_floor* vrd_*}]
 set east_outputs [get_ports {evt_*}]
 set scan_inputs [get_ports {scan_in* scan_en}]
 set scan_outputs [get_ports {scan_out*}]
 set budgets [dict get {
-    func   {west_in 400 west_out 550 east_out 550 bus_in 600 bus_out 550 scan_in 400 scan_out 550 hold 20}
-    layout {west_in 400 west_out 550 east_out 550 bus_in 600 bus_out 550 scan_in 400 scan_out 550 hold 20}
-    shift  {west_in 2000 west_out 2000 east_out 2000 bus_in 2000 bus_out 2000 scan_in 2000 scan_out 2000 hold 0}
+    func   {west_in 400 west_out 550 east_out 550 bus_in 600 bus_out 550 scan_in 400 scan_out 550}
+    layout {west_in 400 west_out 550 east_out 550 bus_in 600 bus_out 550 scan_in 400 scan_out 550}
+    shift  {west_in 2000 west_out 2000 east_out 2000 bus_in 2000 bus_out 2000 scan_in 2000 scan_out 2000}
 } $mode]
-set hold [dict get $budgets hold]
+set hold 20
 
 # West edge
 set_input_delay  {*}$clock -max [dict get $budgets west_in] $west_inputs

@@ -64,16 +64,18 @@ set clock [at_mean_arrival clk]
 # Every functional input is driven by a flop in a lane pair or the top, and
 # those levels hold their outputs for 20 ps after the clock, as the outputs
 # here do. Scan ports keep 0, because they come from the top's ports.
+# The bound holds in shift too, because the timer still times the scan
+# flops' data pins there.
 set inputs [get_ports {core_rst evt_* cnt_req_*}]
 set outputs [get_ports {cnt_rsp_* stats_ready}]
 set scan_inputs [get_ports {scan_in* scan_en}]
 set scan_outputs [get_ports {scan_out*}]
 set budgets [dict get {
-    func   {in 500 out 550 hold 20}
-    layout {in 500 out 550 hold 20}
-    shift  {in 2000 out 2000 hold 0}
+    func   {in 500 out 550}
+    layout {in 500 out 550}
+    shift  {in 2000 out 2000}
 } $mode]
-set hold [dict get $budgets hold]
+set hold 20
 
 # West edge
 set_input_delay  {*}$clock -max [dict get $budgets in] $inputs

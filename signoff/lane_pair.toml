@@ -57,6 +57,16 @@ modes     = ["func"]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
+name      = ["bus_in*", "core_rst", "acc_*", "hold_*", "tw_*"]
+modes     = ["shift"]
+input_ns  = [0.02, 2.0]
+
+[[timing.port]]
+name      = ["bus_out*", "port_open*", "port_floor*", "vrd_*", "evt_*"]
+modes     = ["shift"]
+output_ns = [-0.02, 2.0]
+
+[[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]

@@ -47,6 +47,16 @@ modes     = ["func"]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
+name      = ["core_rst", "evt_*", "cnt_req_*"]
+modes     = ["shift"]
+input_ns  = [0.02, 2.0]
+
+[[timing.port]]
+name      = ["cnt_rsp_*", "stats_ready"]
+modes     = ["shift"]
+output_ns = [-0.02, 2.0]
+
+[[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
