@@ -404,12 +404,15 @@ and reset pins lie at the middle of the west edge.
 -------------------------
 
 Partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry power
-only. A partition has M1 and M2 follow-pin rails, M5 straps and M6 straps at
-a 10.8 um pitch, with its supply pins on M6. The macros' supply pins (M4)
-join the M5 straps. The top joins the partitions' M6 pins from M8 through M7
-vias. Its own M8 and M9 mesh is fed from supply bumps over the block at about
-40 um per rail, and its cells in the west strip and the channels have their
-own rails and M5 and M6 straps.
+only. A partition has M1 and M2 follow-pin rails and M5 and M6 straps, with
+its supply pins on M6. The lane pair's M5 pairs stand 5.4 um apart and its
+M6 pairs 5.4 um apart, and statistics' 10.8 um apart. The macros' supply
+pins (M4) join M5 straps of their own. The top joins the partitions' M6 pins
+from M8 through M7 vias. Its own mesh has M7 pairs every 5.4 um, M8 pairs
+every 10 um and M9 pairs every 20 um, one of them over the middle of the
+lane-pair column, and is fed from supply bumps over the block. Its cells in
+the west strip and the channels have their own rails and M5 and M6 straps,
+on the lane pair's M5 columns.
 
 The static IR drop of 3% per rail is divided between the levels, because
 their drops add. The shares are given in the following table at the slow
@@ -467,6 +470,17 @@ and the middle two take it from their neighbours under the same set. Each
 lane pair therefore has 0.40 ns from ``bus_in`` to its station and 0.45 ns
 from its station to ``bus_out``, for about 50 um of wire each way.
 Statistics takes its inputs at 0.50 ns and its outputs at 0.55 ns.
+
+Every functional port of a partition is driven by a flop in a lane pair,
+statistics or the top. Each partition's outputs therefore hold their old
+value for at least 20 ps after the mean clock arrival (an output delay of
+-20 ps for hold), and its inputs count on that (an input delay of 20 ps for
+hold), in both modes. A flop's clock to output is about 30 ps at the fast
+corner, so the bound costs no delay cells at the driving end, and it spares
+the lane pair about 600 of the hold cells that a bound of zero put on its
+input paths. The top meets the same bound at lane pair 0's ``bus_in``, which
+it takes from its own port. Scan ports keep a bound of zero, because they
+come from the top's ports.
 
 9.2 Flow-state loop
 -------------------
@@ -546,10 +560,55 @@ review, and the Interface specification includes them:
   ``axi_clk`` to 25 ps, and the constraints add it to the uncertainty
   between the two clocks.
 
-13. Outline at RTL freeze
-=========================
+13. RTL freeze and outline
+==========================
 
-The outline is fixed at RTL freeze, when the first synthesis has replaced
-the estimates of section 8 and the outline joins the specification's limits.
-RTL freeze has not happened yet, so the figures of section 8 are the
-current plan.
+The RTL is frozen at commit 34bb9e3, the last commit that changed ``rtl/``.
+Coverage over all ten runs of the testbench is 98.6% of lines and 98.2% of
+branches, against 90% for each. A later change to the RTL needs a reason
+from a report, a review finding or a failing test, and is listed in
+``runs/``.
+
+The outline is fixed from the first synthesis. The synthesized cell areas
+replace the estimates of section 8.1, and each partition's core is sized
+for its starting utilization, counted as cell and macro area over the core
+area. The derivation is given in the following table (areas in um^2).
+
+=========================== ================ ================
+Item                        Lane pair        Statistics
+=========================== ================ ================
+synthesized cells           15,491           9,477
+cell area with scan flops   2,922.9          1,691.1
+macro area                  3,920.2          11,235.8
+starting utilization        54%              52%
+core (um)                   128.30 x 99.36   58.75 x 423.36
+utilization of that core    53.7%            52.0%
+die (um)                    130.464 x 101.52 60.912 x 425.52
+=========================== ================ ================
+
+The lane pair's core keeps the aspect of section 8.1 (about 1.3 times as
+wide as tall). Statistics takes the height of the column, four lane pairs
+and three channels (4 x 101.52 + 3 x 6.48 um), and its width follows from
+its area. The die rounds to steps of 0.432 um across and 2.16 um up.
+
+The channels are 6.48 um wide, three rows of cells, which is within the
+limit of 12 um and carries the bus between stacked lane pairs (M5) and the
+event links into statistics (M4). The die is derived in the following
+table.
+
+=========================================== =========== ===========
+Item                                        Width (um)  Height (um)
+=========================================== =========== ===========
+top strip and core margin (west)            19.440
+lane pair column                            130.464     425.520
+channel between column and statistics       6.480
+statistics                                  60.912      425.520
+core margin (east), rounded up              1.296
+margins north and south of the column                   2 x 6.480
+die                                         218.592     438.480
+=========================================== =========== ===========
+
+The die is 218.592 um wide and 438.480 um tall, 2.01 times as tall as it is
+wide. Its outline is fixed with the RTL. The partitions' placed utilization
+is checked against the starting figures by ``make utilization`` and the
+channels by ``make channel-widths``.
