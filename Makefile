@@ -57,13 +57,15 @@ SIGNOFF_THREADS ?= 4
 SIGNOFF_STEPS   := handoff route-impairment_engine \
                    signoff-lane_pair signoff-statistics signoff-impairment_engine \
                    scan-shift-lane_pair+scan-shift-statistics+scan-shift-impairment_engine \
-                   reset-x+flat-timing+clock-report slvt-share+utilization+channel-widths+ir-split
+                   reset-x+reset-x-netlist+flat-timing+clock-report \
+                   slvt-share+utilization+channel-widths+ir-split
 
 $(foreach level,$(LEVELS),$(eval signoff-$(level): ; \
     signoff run signoff/$(level).toml -j $$(SIGNOFF_THREADS) --out build/signoff/$(level)))
 
+# The simulations take the routed netlists
 signoff:
-	@STEPS_DIR=build/signoff_steps .ci/steps $(SIGNOFF_STEPS)
+	@SCAN_STAGE=final RESET_X_STAGE=final STEPS_DIR=build/signoff_steps .ci/steps $(SIGNOFF_STEPS)
 
 # -----------------------------------------------------------------------------
 # Continuous integration
