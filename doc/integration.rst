@@ -5,8 +5,8 @@ Headsail-IMP integration notes
 1. Design
 =========
 
-Headsail-IMP (``impairment_engine``) is a hard block of about 222 by 449 um
-(estimate, fixed at RTL freeze) in ASAP7, built with
+Headsail-IMP (``impairment_engine``) is a hard block of 218.592 by 438.480 um
+in ASAP7, fixed at RTL freeze, built with
 ``FLOWS_PER_PORT = 256``. Its descriptor, verdict, AXI4-Lite, clock, reset and
 scan pins lie on the west edge, the packet buffer's write bus enters on the
 north edge and leaves on the south edge, and power arrives from above on M8
@@ -103,32 +103,43 @@ The block has 24 scan chains, from ``scan_in[n]`` to ``scan_out[n]``, which
 shift while ``scan_en`` is 1. Chains 0 to 22 are clocked by ``clk`` and chain
 23 by ``axi_clk`` alone. The four flops of the two reset synchronizers are
 not on any chain. ``scan_en`` opens every clock gate. The longest chain holds
-about 1,400 flops (estimate), so a full load at 100 MHz takes about 14 us.
+1,447 flops (chain 22, in the top), so a full load at 100 MHz takes about
+14.5 us.
 
 7. Power
 ========
 
-The block's M8 and M9 mesh must be fed by supply bumps over the block at
-about 40 um per rail. Its static IR drop is held within 3% per rail inside
-the block, counted from those bumps.
+The block's supply pins are its M9 straps, in VDD and VSS pairs every 20 um
+across the block, one pair over the middle of the lane-pair column. The
+chip's bumps must feed every pair. The static IR drop inside the block is
+held within 3% per rail (top 2%, each partition 1%), counted with every M9
+strap as a feed point, so the drop from the bumps along M9 comes on top and
+is the chip's to add.
 
 8. Hand-off views
 =================
 
-The Makefile builds the hand-off views listed in the following table from the
-signed-off layout. None of them is built in this revision, because the layout
-has not been signed off yet.
+``make handoff`` builds the partitions' hand-off views listed in the
+following table from their routed layouts, and ``make route-impairment_engine``
+the block's GDS, DEF, netlist and SPEF. The timing views are written one
+corner a session from an SDC without a driving cell, and the clock tree path
+of ``clk`` states the partition's mean register latency.
 
-============ =============================================================
-View         Content
-============ =============================================================
-GDS          layout of the whole block, with the cells and macros merged
-LEF          abstract with pins, obstructions to M7 and supply pins
-Liberty      timing model at the slow and fast corners
-netlist      Verilog gate-level netlist with the scan chains stitched
-SPEF         parasitics extracted from the final layout
-SDC          the block's clocks, port budgets and modes
-============ =============================================================
+============ ============================================ ====================
+View         Content                                      Levels
+============ ============================================ ====================
+GDS          layout with the cells merged (the kit's      both partitions, top
+             memories have no layout)
+LEF          abstract with pins, obstructions on M1 to    both partitions
+             M6 and supply pins on M6
+Liberty      timing model at the slow, typical and fast   both partitions
+             corners
+netlist      Verilog gate-level netlist with the scan     both partitions, top
+             chains stitched
+SPEF         parasitics of the final layout, a file each  both partitions, top
+             corner for the partitions
+SDC          clocks, port budgets and the func mode       both partitions
+============ ============================================ ====================
 
 9. Software notes
 =================

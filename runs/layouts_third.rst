@@ -73,7 +73,7 @@ Level            Second layout         Third layout          Share
 ================ ===================== ===================== ======
 lane pair        0.68% VDD, 1.18% VSS  0.66% VDD, 0.67% VSS  1%
 statistics       0.53% VDD, 0.55% VSS  0.57% VDD, 0.59% VSS  1%
-top              2.91% VDD, 2.66% VSS  see section 5         2%
+top              2.91% VDD, 2.66% VSS  1.03% VDD, 0.90% VSS  2%
 ================ ===================== ===================== ======
 
 3. Hold budget at the partition ports
@@ -122,8 +122,30 @@ repair (187 on this layout). The lane pair's IR item passed in this run
 
 lane_pair and statistics then ended SIGNOFF PASS with ``--record``
 (``runs/lane_pair_signoff_third.txt``, ``runs/statistics_signoff_third.txt``).
-The top's whole run on the same partition GDS follows in
-``runs/impairment_engine_signoff_third.txt``.
+The top's first whole run on the same partition GDS, with ``--record``,
+passed every check but three whose pending rows nothing failed under any
+longer::
+
+    FAIL  ir      fail pending/*: nothing fails under the pending row impairment_engine:ir: remove the row
+    FAIL  levels  fail pending/*: nothing fails under the pending row impairment_engine:levels: remove the row
+    FAIL  record  fail pending/*: nothing fails under the pending row impairment_engine:record: remove the row
+
+Its static drop was 1.03% on VDD (7.19 mV over ``u_lane_pair_1``) and 0.90% on
+VSS, against 2.91% and 2.66% on the second layout. With the rows removed, a
+second whole run of the same layout, without ``--record``, ended::
+
+    SIGNOFF PASS impairment_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own checks on the same layouts (``make own-checks``) then printed::
+
+    slvt_share PASS  highest 4.3% (statistics), block 3.4%, limit 28%
+    utilization PASS  lane_pair 53.7% at start (target 54%), 56.7% final; statistics 52.0% at start (target 52%), 53.9% final
+    channel_widths PASS  7 channels 6.480 to 6.480 um, limit 12 um, no overlap
+    ir_split PASS  every level within its share, worst sum 1.69% against 3%
+
+The scan shift simulation of the routed netlists shifted all 24 chains
+(longest 1,447 flops), and the four-state reset simulation passed on the RTL
+and on the routed netlists.
 
 6. Not checked
 ==============

@@ -141,6 +141,72 @@ they are estimates. n/a marks a figure that the stage does not give.
      - 0
      - n/a
      - 31,152
+   * - R3
+     - 119d4d0
+     - lane_pair
+     - routed, GDS, whole sign-off (FAIL: shift hold, port buffers)
+     - +53.4
+     - 0
+     - -9.0
+     - 0
+     - 0
+     - 3223
+     - 19,465
+   * - R3
+     - 119d4d0
+     - statistics
+     - routed, GDS, whole sign-off (FAIL: shift hold)
+     - +46.7
+     - 0
+     - -5.5
+     - 0
+     - 0
+     - 1988
+     - 13,361
+   * - R4
+     - 31c5863
+     - lane_pair
+     - routed, GDS, whole sign-off PASS
+     - +60.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3235
+     - 19,608
+   * - R4
+     - 31c5863
+     - statistics
+     - routed, GDS, whole sign-off PASS
+     - +46.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 1988
+     - 13,361
+   * - R4
+     - 31c5863
+     - impairment_engine
+     - routed, GDS, whole sign-off (FAIL: three stale pending rows only)
+     - +30.6
+     - 0
+     - +16.2
+     - 0
+     - 0
+     - 4110
+     - 33,159
+   * - R5
+     - 31c5863
+     - impairment_engine
+     - R4's layout, whole sign-off PASS
+     - +30.6
+     - 0
+     - +16.2
+     - 0
+     - 0
+     - 4110
+     - 33,159
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept
@@ -168,8 +234,17 @@ Record                                Decision
                                       denser M7/M8 grid
 ``scan_first.rst``                    the partitions' chains cut off from the top's
                                       scan outputs, found by the scan shift simulation
+``layouts_third.rst``                 timing views written without parasitics, the M5,
+                                      M8 and M9 pitches against IR drop, the 20 ps hold
+                                      budget at partition ports, and the third layouts'
+                                      whole runs
+``own_checks_first.rst``              the own checks of SLVT share, utilization,
+                                      channel widths and IR split, each seen to fail
+``clock_report_first.rst``            the own clock report, and the views' stated
+                                      insertion delay against the partitions' own
 ===================================== ======================================================
 
-Each routed level also has the excerpt of its sign-off report
-(``NAME_signoff_first.txt``), and the top has the flat timing table
-(``impairment_engine_flat_timing_first.txt``).
+Each routed level also has the excerpts of its sign-off reports
+(``NAME_signoff_first.txt``, ``NAME_signoff_third.txt``), and the top has
+the flat timing tables (``impairment_engine_flat_timing_first.txt`` and
+``impairment_engine_flat_timing_third.txt``).

@@ -1,4 +1,19 @@
 name,figure,value
+impairment_engine,bench_max_latency_cycles,10
+impairment_engine,bench_min_port_mpps,333.3
+impairment_engine,cell_area_um2,4109.68
+impairment_engine,core_area_um2,94433.6
+impairment_engine,die_area_um2,95848.2
+impairment_engine,excepted_endpoints,8
+impairment_engine,exceptions,4
+impairment_engine,hold_slack_ns,0.016221
+impairment_engine,max_delays_ns,1
+impairment_engine,period_ns,1
+impairment_engine,power_mw,229.374
+impairment_engine,setup_slack_ns,0.030565
+impairment_engine,synth_cells,13809
+impairment_engine,timed_endpoints,35224
+impairment_engine,wire_length_um,201817
 lane_pair,bench_max_latency_cycles,10
 lane_pair,bench_min_port_mpps,333.3
 lane_pair,cell_area_um2,3234.84
