@@ -238,6 +238,8 @@ Record                                Decision
                                       M8 and M9 pitches against IR drop, the 20 ps hold
                                       budget at partition ports, and the third layouts'
                                       whole runs
+``mutants_second.rst``                tests for two of the lane pair's survivors, and
+                                      the reasons for the six that remain
 ``own_checks_first.rst``              the own checks of SLVT share, utilization,
                                       channel widths and IR split, each seen to fail
 ``clock_report_first.rst``            the own clock report, and the views' stated

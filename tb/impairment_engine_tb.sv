@@ -2025,7 +2025,28 @@ module impairment_engine_tb;
         // flow-state writes while the walk runs beside one flow in the bad
         // state, then every flow visited once
         flow_state_writes_in_walk();
+        toggles_after_flow_state_write();
         final_counters(40, 1'b1);
+    endtask
+
+    // A flow-state write is the last command that each lane pair takes, and
+    // the written flow then gets packets that toggle its loss state, dropping
+    // in the bad state only. A write that went on repeating in the free cycles
+    // would set the flow back to good before every packet, so each would drop.
+    task automatic toggles_after_flow_state_write();
+        for (int half = 0; half < 2; half++) begin
+            for (int k = 0; k < 4; k++)
+                write_reg(flow_state_address(2 * k + half, 120 + k), 32'h0);
+            for (int k = 0; k < 4; k++) begin
+                int port;
+                port = 2 * k + half;
+                for (int i = 0; i < 6; i++) begin
+                    arrival_now[port] = arrival_now[port] + 5;
+                    send(port, make_desc(port, 120 + k, arrival_now[port], 3, 1, 1'b0));
+                end
+            end
+            wait_all_idle(5000);
+        end
     endtask
 
     // An AXI flow-state write takes the free cycle of a walk read or write.
@@ -2562,10 +2583,13 @@ module impairment_engine_tb;
         end
         wait_all_idle(10000);
         wait_cycles(4000);
+        // G is now the flow 40 arrival, whose bits 30 to 0 are all ones, so a
+        // floor bit that reaches the gap check as 0 holds this descriptor
         for (int p = 0; p < PORTS; p++) begin
             arrival_now[p] = arrival_now[p] + (64'd1 << 31) - 1;
             send(p, make_desc(p, 41, arrival_now[p], 0, 3, 1'b0));
         end
+        expect_no_holds();
         wait_all_idle(5000);
         wait_cycles(4000);
         for (int p = 0; p < PORTS; p++) begin
