@@ -537,7 +537,9 @@ microsecond) and ``FIGURE max_latency_cycles``, whose goals are at least
 297.6 and at most 12. Flat timing with extracted parasitics across both
 levels, utilization, channel widths, the SLVT share (at most 28% of cells),
 clock skew and insertion delay, the scan shift simulation and the four-state
-reset simulation are the project's own scripts.
+reset simulation are the project's own scripts. The constraints set no slew
+limit on clock paths, so no own clock slew check is needed, and the sign-off
+command holds the clock pins' slew to 60 ps at the typical corner.
 
 12. Changes to the first plan
 =============================
