@@ -207,6 +207,39 @@ they are estimates. n/a marks a figure that the stage does not give.
      - 0
      - 4110
      - 33,159
+   * - F1
+     - 2c6d131
+     - lane_pair
+     - make signoff from a clean checkout, whole sign-off PASS
+     - +60.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3235
+     - 19,608
+   * - F1
+     - 2c6d131
+     - statistics
+     - make signoff from a clean checkout, whole sign-off PASS
+     - +46.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 1988
+     - 13,361
+   * - F1
+     - 2c6d131
+     - impairment_engine
+     - make signoff from a clean checkout, whole sign-off PASS
+     - +30.6
+     - 0
+     - +16.2
+     - 0
+     - 0
+     - 4110
+     - 33,159
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept
@@ -238,6 +271,8 @@ Record                                Decision
                                       M8 and M9 pitches against IR drop, the 20 ps hold
                                       budget at partition ports, and the third layouts'
                                       whole runs
+``signoff_make_first.txt``            the first ``make signoff`` from a clean checkout:
+                                      SIGNOFF PASS at every level, own checks passed
 ``mutants_second.rst``                tests for two of the lane pair's survivors, and
                                       the reasons for the six that remain
 ``own_checks_first.rst``              the own checks of SLVT share, utilization,
