@@ -78,3 +78,9 @@ min = 297.6
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: 218.592 x 438.480 um
+[[goal]]
+figure = "die_area_um2"
+min = 95848
+max = 95849
