@@ -264,3 +264,24 @@ proc write_route_record {name lines} {
     puts $file [join $lines \n]
     close $file
 }
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+# A buffer on every input and output port, placed at its pin; returns the
+# new cells
+proc port_buffer_cells {input_cell output_cell} {
+    set before {}
+    foreach inst [get_cells *] {
+        dict set before [get_full_name $inst] 1
+    }
+    buffer_ports -inputs -buffer_cell $input_cell
+    buffer_ports -outputs -buffer_cell $output_cell
+    set added {}
+    foreach inst [get_cells *] {
+        if {![dict exists $before [get_full_name $inst]]} {
+            lappend added $inst
+        }
+    }
+    return $added
+}

@@ -16,15 +16,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx* DFFLQ* DHL* DLL*}
 # -----------------------------------------------------------------------------
 # Port buffers
 # -----------------------------------------------------------------------------
-# Every input meets a buffer first, so that the load that a port drives is
-# one known pin. The bus is left out: a buffer at the north edge would drive
-# each bit's wire to its station flop from there, and 1,088 of them along
-# that edge drew a static drop of 7.5% on VDD. The bus bits meet their hold
-# delay cells first instead, and the few that need none get a buffer after
-# hold repair.
-set_dont_touch [get_nets bus_in*]
-buffer_ports -inputs -buffer_cell $port_buffer
-unset_dont_touch [get_nets bus_in*]
+# Every input meets a buffer at its pin and every output leaves from one, so
+# that the views state one cell's load and a sharp edge at each pin, and the
+# wire behind a pin stays inside the partition where its delay is timed.
+# Repair keeps these cells as they are, because a delay cell in their place
+# would slow the wire again.
+set port_buffers [port_buffer_cells $port_buffer $output_port_buffer]
+set_dont_touch $port_buffers
+puts "port buffers: [llength $port_buffers]"
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -51,20 +50,6 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
-# A bus bit that hold repair left without a delay cell gets its port buffer
-# now, since every input must meet a buffer first
-set bus_buffered 0
-foreach port [get_ports bus_in*] {
-    set net [get_nets -of_objects $port]
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    set first [get_property [get_lib_cells -of_objects [get_cells -of_objects [lindex $loads 0]]] name]
-    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} $first]} {
-        continue
-    }
-    insert_buffer -net [get_full_name $net] -buffer_cell $port_buffer
-    incr bus_buffered
-}
-puts "port buffers: $bus_buffered bus bits buffered after hold repair"
 detailed_placement
 connect_supplies
 estimate_parasitics -placement

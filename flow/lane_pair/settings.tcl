@@ -70,7 +70,10 @@ set synchronisers      {}
 # -----------------------------------------------------------------------------
 # Port buffers
 # -----------------------------------------------------------------------------
+# Outputs drive a channel and the next level's input buffer, or the top's
+# port buffer, from a cell at the pin
 set port_buffer            BUFx2_ASAP7_75t_R
+set output_port_buffer     BUFx4_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -94,10 +97,10 @@ set setup_margin           10
 set hold_margin            10
 set repair_corners         {slow fast}
 
-# Every input's hold is timed from a zero minimum delay at the mean clock
-# arrival, so each port register needs about 50 ps of delay in front. The
-# kit's delay cells, which the platform bars with all weak cells, take that
-# in one cell where buffers take three or four.
+# Hold repair pads the paths whose registers are clocked later than the
+# inputs' hold budgets allow for. The kit's delay cells, which the platform
+# bars with all weak cells, take that in one cell where buffers take three
+# or four.
 set hold_cells             {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent    40
 

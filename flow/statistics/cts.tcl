@@ -16,9 +16,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx* DFFLQ* DHL* DLL*}
 # -----------------------------------------------------------------------------
 # Port buffers
 # -----------------------------------------------------------------------------
-# Every input meets a buffer first, so that the load that a port drives is
-# one known pin
-buffer_ports -inputs -buffer_cell $port_buffer
+# Every input meets a buffer at its pin and every output leaves from one, so
+# that the views state one cell's load and a sharp edge at each pin. Repair
+# keeps these cells as they are.
+set port_buffers [port_buffer_cells $port_buffer $output_port_buffer]
+set_dont_touch $port_buffers
+puts "port buffers: [llength $port_buffers]"
 
 # -----------------------------------------------------------------------------
 # Clock tree
