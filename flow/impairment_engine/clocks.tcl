@@ -180,3 +180,73 @@ proc balance_axi_clock {tolerance buffer_cell most} {
         error "clock tree: axi_clk still $offset ps ahead of its exchange registers"
     }
 }
+
+# Mean arrival at the top's clk registers, by timing corner
+proc top_register_means {} {
+    set clk_pins [register_clock_pins clk]
+    set means {}
+    foreach corner $::timing_corners {
+        set arrivals {}
+        foreach pin $clk_pins {
+            set arrival [clock_pin_arrival $pin $corner clk]
+            if {$arrival ne ""} {
+                lappend arrivals $arrival
+            }
+        }
+        dict set means $corner [average $arrivals]
+    }
+    return $means
+}
+
+# A partition's register latency (pin arrival and view insertion delay)
+# less the mean of the top's clk registers: the largest at any corner
+proc partition_clock_offset {inst means} {
+    set views [block_views]
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    set largest 0.0
+    dict for {corner mean} $means {
+        set arrival [clock_pin_arrival [get_pins [get_full_name $inst]/clk] $corner clk]
+        set insertion [view_insertion_delay [dict get $views $master $corner]]
+        set offset [expr {$arrival + $insertion - $mean}]
+        if {abs($offset) > abs($largest)} {
+            set largest $offset
+        }
+    }
+    return $largest
+}
+
+# The tree builder leaves each partition's clock pin on a buffer of its own.
+# Each such buffer takes the size of the list that brings its partition
+# closest to the mean of the top's registers at every corner. PARASITICS
+# are the options of estimate_parasitics after each change, or none where
+# the routes are extracted.
+proc size_partition_clock_drivers {cells parasitics} {
+    set means [top_register_means]
+    foreach inst [get_cells -filter "is_macro == 1"] {
+        if {![dict exists [block_views] [get_property $inst ref_name]]} {
+            continue
+        }
+        set net [get_nets -of_objects [get_pins [get_full_name $inst]/clk]]
+        set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+        set name [get_full_name $inst]
+        if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1 \
+                || ![string match BUF* [get_property $driver ref_name]]} {
+            error "clock tree: the clock pin of $name has no buffer of its own"
+        }
+        set best_cell [get_property $driver ref_name]
+        set before [partition_clock_offset $inst $means]
+        set best $before
+        foreach cell $cells {
+            replace_cell $driver $cell
+            if {$parasitics ne ""} { estimate_parasitics $parasitics }
+            set offset [partition_clock_offset $inst $means]
+            if {abs($offset) < abs($best)} {
+                set best $offset
+                set best_cell $cell
+            }
+        }
+        replace_cell $driver $best_cell
+        puts [format "clock tree: %s driven by %s, offset %.1f ps, %.1f before" $name $best_cell $best $before]
+    }
+    if {$parasitics ne ""} { estimate_parasitics $parasitics }
+}

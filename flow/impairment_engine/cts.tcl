@@ -23,9 +23,12 @@ unset_dont_use $hold_cells
 # registers in the west strip and each partition's clock pin, which faces the
 # strip (statistics across the channel between lane pairs 1 and 2). Each
 # partition pin is a sink whose insertion delay its timing view gives, so
-# the tree reaches it that much earlier than the top's registers.
+# the tree reaches it that much earlier than the top's registers. Without a
+# skew limit the tree builder spends skew on data paths and left the
+# partitions' registers 18 to 30 ps after the top's.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -max_skew $clock_max_skew
 
 set ::clock_tree_built 1
 read_constraints
@@ -48,10 +51,9 @@ report_corner_timing tree $timing_corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
-# On the routed views a few bus bits between lane pairs miss hold by the
-# skew between their clock pins, so hold repair may add delay cells there
-unset_dont_touch [bus_channel_nets]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+puts "partition inputs: [pad_partition_inputs u_lane_pair_0/bus_in* $north_bus_floor $north_bus_margin \
+    $north_bus_delay_cells 4 -placement] delay cells in front of lane pair 0's bus_in"
 detailed_placement
 check_placement
 connect_supplies

@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/impairment_engine/settings.tcl
 source $::env(FLOW_DIR)/impairment_engine/partitions.tcl
 source $::env(FLOW_DIR)/impairment_engine/route.tcl
+source $::env(FLOW_DIR)/impairment_engine/clocks.tcl
 
 open_stage 7_global_route $timing_corners
 update_partition_models
@@ -25,5 +26,22 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $::route_dir/detailed_route_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 route_violations detailed_route $::route_dir/detailed_route_drc.rpt
+
+# -----------------------------------------------------------------------------
+# Clock balance on the extracted routes
+# -----------------------------------------------------------------------------
+# Estimates before routing take the top's clock wires as M5 wires, and its
+# trunks run on M7, so the routed top registers came about 10 ps earlier
+# than the tree was built for. The buffers at the partitions' clock pins are
+# sized on the extracted routes, and their wires routed again.
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+size_partition_clock_drivers $partition_clock_drivers {}
+detailed_placement
+check_placement
+detailed_route -output_drc $::route_dir/clock_balance_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+route_violations clock_balance $::route_dir/clock_balance_drc.rpt
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+report_partition_clocks routed
 
 save_stage 8_detailed_route

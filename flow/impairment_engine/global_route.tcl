@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/impairment_engine/settings.tcl
 source $::env(FLOW_DIR)/impairment_engine/partitions.tcl
 source $::env(FLOW_DIR)/impairment_engine/route.tcl
+source $::env(FLOW_DIR)/impairment_engine/clocks.tcl
 
 open_stage 6_cts $timing_corners
 update_partition_models
@@ -32,7 +33,8 @@ report_corner_timing first_route $timing_corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
-puts "partition inputs: [buffer_partition_inputs $partition_input_buffer] buffered after delay cells"
+puts "partition inputs: [pad_partition_inputs u_lane_pair_0/bus_in* $north_bus_floor $north_bus_margin \
+    $north_bus_delay_cells 4 -global_routing] delay cells in front of lane pair 0's bus_in"
 detailed_placement
 check_placement
 connect_supplies

@@ -16,9 +16,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # The bus runs straight from each lane pair's south pins to the north pins
-# of the one below, across a channel of a few microns. Placement and setup
-# repair leave those nets bare, because buffers would crowd the channels
-# under the bus wires.
+# of the one below, across a channel of a few microns, from an output
+# buffer at one pin into an input buffer at the other. No stage buffers
+# or pads those nets, since the station's clock-to-output covers the hold
+# between two instances of one layout and the wire is a few microns.
 set_dont_touch [bus_channel_nets]
 
 # -----------------------------------------------------------------------------

@@ -82,6 +82,12 @@ set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_cluster_size     20
 set clock_cluster_diameter 20
 
+# Partition registers within 10 ps of the top's at both corners. The
+# buffer at each partition's clock pin takes one of these sizes once routed.
+set clock_max_skew         10
+set partition_clock_drivers {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                             BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
 # axi_clk is delayed to within this of the clk registers it exchanges data
 # with, by buffers in front of its root
 set axi_clock_tolerance    10
@@ -99,13 +105,19 @@ set hold_margin            10
 # keeps more in hand
 set route_hold_margin      20
 
-# The partitions' constraints drive every input with this cell
-set partition_input_buffer BUFx4_ASAP7_75t_R
-
 # The kit's delay cells, which the platform bars with all weak cells, give
 # hold repair its delay in one cell where buffers take three or four
 set hold_cells             {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent    40
+
+# Lane pair 0's bus_in bits must not change before the lane pair's hold
+# budget after its mean clock arrival, because the lane pair counts on that
+# in all four instances. The delay cells go with their delay at the fast
+# corner into a light load, in ps.
+set north_bus_floor        30
+set north_bus_margin       5
+set north_bus_delay_cells  {HB1xp67_ASAP7_75t_R 13 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 28
+                            HB4xp67_ASAP7_75t_R 36}
 
 # -----------------------------------------------------------------------------
 # Routing
