@@ -298,7 +298,9 @@ handoff: $(addprefix views-,$(PARTITION_LEVELS))
 # Flat timing across both levels
 # -----------------------------------------------------------------------------
 # The routed top with each partition's routed netlist and parasitics in
-# place of its abstract, one session for each corner and mode
+# place of its abstract, one session for each corner and mode. Every
+# session runs, and the budget table then holds every port group of every
+# instance to its budgets.
 STA              ?= sta
 FLAT_OUT         := build/flat_timing
 FLAT_CORNERS     := slow fast
@@ -308,16 +310,17 @@ FLAT_TOP_SPEF    ?= $(TOP_FINAL_DIR)/impairment_engine.spef
 
 flat-timing: $(TOP_FINAL_DIR)/impairment_engine.def $(TOP_VIEW_FILES)
 	@mkdir -p $(FLAT_OUT)
-	@set -e; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	@failed=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 	    rm -f $(FLAT_OUT)/ports_$${corner}_$${mode}.txt; \
 	    PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(FLAT_OUT) \
 	    FLAT_TOP_NETLIST=$(TOP_FINAL_DIR)/impairment_engine.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	    FLAT_PARTITIONS="$(FLAT_PARTITIONS)" \
 	    taskset -c $(LAYOUT_CPUS_impairment_engine) $(STA) -no_init -no_splash -threads $(LAYOUT_THREADS) \
 	        -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$${corner}_$${mode}.log 2>&1 \
-	        || { grep -v '^Warning' $(FLAT_OUT)/$${corner}_$${mode}.log | tail -n 5; \
-	             echo "flat timing $$corner $$mode: FAIL"; exit 1; }; \
-	    head -n 1 $(FLAT_OUT)/ports_$${corner}_$${mode}.txt; \
-	done; done
+	        || { grep -v '^Warning' $(FLAT_OUT)/$${corner}_$${mode}.log | tail -n 3; \
+	             echo "flat timing $$corner $$mode: FAIL"; failed=1; }; \
+	done; done; \
+	python3 scripts/budget_table.py $(FLAT_OUT) > $(FLAT_OUT)/budgets.txt || failed=1; \
+	tail -n 1 $(FLAT_OUT)/budgets.txt; exit $$failed
 
 .PHONY: flat-timing

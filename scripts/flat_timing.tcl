@@ -138,25 +138,27 @@ if {[llength $unannotated] > 0} {
 # Port budgets of the partitions
 # -----------------------------------------------------------------------------
 # Each partition's SDC is read in an interpreter of its own, in which the
-# commands only note the port patterns and the largest delay that each
-# set_input_delay and set_output_delay gives them
+# commands only note the port patterns and the -max and -min delays that
+# set_input_delay and set_output_delay give them
 proc partition_budgets {sdc mode} {
     set child [interp create]
     $child eval [list set ::env(MODE) $mode]
     $child eval {
         set ::noted_delays {}
         proc note {direction arguments} {
-            set max ""
+            set side ""
             for {set i 0} {$i < [llength $arguments]} {incr i} {
-                if {[lindex $arguments $i] eq "-max"} {
-                    set max [lindex $arguments [incr i]]
-                } elseif {[lindex $arguments $i] in {-clock -reference_pin}} {
+                set word [lindex $arguments $i]
+                if {$word in {-max -min}} {
+                    set side [string range $word 1 end]
+                    set value [lindex $arguments [incr i]]
+                } elseif {$word in {-clock -reference_pin}} {
                     incr i
                 }
             }
-            if {$max ne ""} {
+            if {$side ne ""} {
                 foreach pattern [lindex $arguments end] {
-                    lappend ::noted_delays [list $direction $pattern $max]
+                    dict set ::noted_delays [list $direction $pattern] $side $value
                 }
             }
         }
@@ -176,13 +178,21 @@ proc partition_budgets {sdc mode} {
         }
     }
     $child eval [list tcl_source $sdc]
-    set budgets [$child eval {set ::noted_delays}]
+    set noted [$child eval {set ::noted_delays}]
     interp delete $child
+    set budgets {}
+    dict for {key sides} $noted {
+        if {![dict exists $sides max] || ![dict exists $sides min]} {
+            error "flat timing: $sdc gives [lindex $key 1] no -max and -min pair"
+        }
+        lappend budgets [list {*}$key [dict get $sides max] [dict get $sides min]]
+    }
     return $budgets
 }
 
 # Mean rising clock arrival at the registers of each partition instance
-# and of the top's own, in ps
+# and of the top's own, midway between early and late as the constraints'
+# mean takes it, in ps
 proc clock_latencies {instances} {
     set times {}
     foreach pin [all_registers -clock_pins] {
@@ -193,9 +203,10 @@ proc clock_latencies {instances} {
         }
         # A register that the clock does not reach in this mode reads as
         # infinite and is left out
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
-            dict lappend times $owner $arrival
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {[string is double -strict $late] && abs($late) < 1e9 && [string is double -strict $early] && abs($early) < 1e9} {
+            dict lappend times $owner [expr {($early + $late) / 2}]
         }
     }
     set latencies {}
@@ -209,65 +220,101 @@ proc clock_latencies {instances} {
     return $latencies
 }
 
-# The worst path of one side through the pins, as a dictionary: slack, start,
-# end and the data arrival at the first of the pins that it passes
-proc worst_path {pins side} {
+# The worst paths of one side through the pins, one for each of the worst
+# endpoints, as a list of dictionaries: slack, start, end and the data
+# arrival at the first of the pins that the path passes
+set path_count 20
+proc worst_paths {pins side} {
     with_output_to_variable report [list report_checks -through $pins -path_delay $side \
-        -format json -group_path_count 1 -endpoint_path_count 1 -digits 3]
+        -format json -group_path_count $::path_count -endpoint_path_count 1 -digits 3]
     set report [json::json2dict $report]
-    if {![dict exists $report checks] || [llength [dict get $report checks]] == 0} {
+    if {![dict exists $report checks]} {
         return {}
     }
-    set check [lindex [dict get $report checks] 0]
     set names [lmap pin $pins {get_full_name $pin}]
-    set boundary ""
-    foreach point [dict get $check source_path] {
-        set crossed [expr {[dict exists $point hier_pins] ? [dict get $point hier_pins] : {}}]
-        if {[llength [lmap name $crossed {expr {$name in $names ? $name : [continue]}}]] > 0} {
-            set boundary [expr {1e12 * [dict get $point arrival]}]
-            break
+    set paths {}
+    foreach check [dict get $report checks] {
+        set boundary ""
+        foreach point [dict get $check source_path] {
+            set crossed [expr {[dict exists $point hier_pins] ? [dict get $point hier_pins] : {}}]
+            if {[llength [lmap name $crossed {expr {$name in $names ? $name : [continue]}}]] > 0} {
+                set boundary [expr {1e12 * [dict get $point arrival]}]
+                break
+            }
         }
+        if {$boundary eq ""} {
+            error "flat timing: a $side path through [lindex $names 0] does not show the pin"
+        }
+        lappend paths [dict create slack [expr {1e12 * [dict get $check slack]}] \
+            start [dict get $check startpoint] end [dict get $check endpoint] boundary $boundary]
     }
-    return [dict create slack [expr {1e12 * [dict get $check slack]}] \
-        start [dict get $check startpoint] end [dict get $check endpoint] boundary $boundary]
+    return $paths
+}
+
+# Each port group's flat arrivals at the pins against the instance's mean
+# clock arrival, and the window of arrivals that its budgets allow: at an
+# input from the -min to the -max input delay, at an output from the hold
+# uncertainty less the -min output delay to the period less the setup
+# uncertainty and the -max output delay
+set period [get_property [get_clocks clk] period]
+if {abs($period - [dict get {func 1000 shift 10000} $mode]) > 0.5} {
+    error "flat timing: clk period reads $period, not in ps"
+}
+set setup_uncertainty 30.0
+set hold_uncertainty 8.0
+proc arrivals {paths latency} {
+    return [lmap path $paths {expr {[dict get $path boundary] - $latency}}]
+}
+proc budget_window {direction floor limit} {
+    if {$direction eq "in"} {
+        return [list $floor $limit]
+    }
+    return [list [expr {$::hold_uncertainty - $floor}] [expr {$::period - $::setup_uncertainty - $limit}]]
 }
 
 set latencies [clock_latencies [concat {*}[dict values $instances]]]
 set lines {}
-lappend lines "Mean clock arrival at the registers, late, ps:"
+lappend lines "Mean clock arrival at the registers, midway between early and late, ps:"
 dict for {owner latency} $latencies {
     lappend lines [format "  %-16s %7.1f" $owner $latency]
 }
 lappend lines ""
 set failing 0
-lappend lines [format "%-16s %-20s %-4s %7s %9s %9s %9s  %s" \
-    instance ports dir budget arrival setup hold "worst setup path"]
+set outside 0
+lappend lines [format "%-16s %-20s %-4s %7s %7s %8s %8s %8s %8s %8s %8s %-7s  %s" \
+    instance ports dir min max from to late early setup hold window "worst setup path"]
 dict for {name paths} $instances {
     set budgets [partition_budgets [dict get $partitions $name sdc] $mode]
     foreach path $paths {
         set latency [dict get $latencies $path]
         foreach budget $budgets {
-            lassign $budget direction pattern limit
+            lassign $budget direction pattern limit floor
             set pins [get_pins -quiet $path/$pattern]
             if {[llength $pins] == 0} {
                 error "flat timing: $path has no pins $pattern"
             }
-            set setup [worst_path $pins max]
-            set hold [worst_path $pins min]
-            if {[dict size $setup] == 0 || [dict size $hold] == 0} {
-                lappend lines [format "%-16s %-20s %-4s %7.0f %9s %9s %9s  %s" $path $pattern $direction \
-                    $limit - - - "no timed path"]
+            set setup [worst_paths $pins max]
+            set hold [worst_paths $pins min]
+            if {[llength $setup] == 0 || [llength $hold] == 0} {
+                lappend lines [format "%-16s %-20s %-4s %7.0f %7.0f %8s %8s %8s %8s %8s %8s %-7s  %s" $path $pattern \
+                    $direction $floor $limit - - - - - - - "no timed path"]
                 continue
             }
-            # The boundary arrival counts from the instance's mean clock
-            # arrival, as its budget does
-            set boundary [expr {[dict get $setup boundary] eq "" ? "-" : \
-                [format %.1f [expr {[dict get $setup boundary] - $latency}]]}]
-            lappend lines [format "%-16s %-20s %-4s %7.0f %9s %9.1f %9.1f  %s -> %s" $path $pattern $direction \
-                $limit $boundary [dict get $setup slack] [dict get $hold slack] \
-                [dict get $setup start] [dict get $setup end]]
-            if {[dict get $setup slack] < 0 || [dict get $hold slack] < 0} {
+            set late [tcl::mathfunc::max {*}[arrivals $setup $latency]]
+            set early [tcl::mathfunc::min {*}[arrivals $hold $latency]]
+            lassign [budget_window $direction $floor $limit] from to
+            set worst [lindex $setup 0]
+            set setup_slack [dict get $worst slack]
+            set hold_slack [dict get [lindex $hold 0] slack]
+            set window [expr {$late <= $to && $early >= $from ? "inside" : "OUTSIDE"}]
+            lappend lines [format "%-16s %-20s %-4s %7.0f %7.0f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %-7s  %s -> %s" $path $pattern \
+                $direction $floor $limit $from $to $late $early $setup_slack $hold_slack $window \
+                [dict get $worst start] [dict get $worst end]]
+            if {$setup_slack < 0 || $hold_slack < 0} {
                 incr failing
+            }
+            if {$window ne "inside"} {
+                incr outside
             }
         }
     }
@@ -276,13 +323,20 @@ dict for {name paths} $instances {
 # -----------------------------------------------------------------------------
 # Records
 # -----------------------------------------------------------------------------
-set summary [format "flat %s %s: setup %.1f ps, hold %.1f ps, %d port groups failing" $corner $mode \
-    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] $failing]
+set summary [format "flat %s %s: setup %.1f ps, hold %.1f ps, %d port groups failing, %d outside their budgets" \
+    $corner $mode [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] $failing $outside]
 set file [open $out_dir/ports_${corner}_$mode.txt w]
 puts $file $summary
-puts $file "Arrival: data at the partition pin on the worst setup path, ps after the instance's mean clock arrival."
+puts $file "Budgets (min, max) of the partition's constraints and the window of arrivals (from, to) that they allow at"
+puts $file "the pin. Late and early: the latest and earliest arrival at the pin over the $path_count worst endpoints of each"
+puts $file "side, ps after the instance's mean clock arrival. Window: inside when from <= early and late <= to."
 puts $file [join $lines \n]
 close $file
 report_checks -path_delay max -group_path_count 5 -digits 1 > $out_dir/setup_${corner}_$mode.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/hold_${corner}_$mode.txt
 puts $summary
+
+# A negative slack anywhere, or a port group outside its budgets, fails
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $failing > 0 || $outside > 0} {
+    error "flat timing: $summary"
+}
