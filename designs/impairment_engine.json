@@ -50,6 +50,7 @@
     "top": "impairment_engine_tb",
     "files": [
       "tb/impairment_engine_tb_pkg.sv",
+      "tb/impairment_engine_tb_checks.sv",
       "tb/impairment_engine_tb.sv"
     ],
     "inc": [],

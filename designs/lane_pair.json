@@ -38,6 +38,7 @@
       "rtl/statistics.sv",
       "rtl/counter_bank.sv",
       "tb/impairment_engine_tb_pkg.sv",
+      "tb/impairment_engine_tb_checks.sv",
       "tb/impairment_engine_tb.sv"
     ],
     "inc": [],

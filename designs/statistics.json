@@ -38,6 +38,7 @@
       "rtl/sram_256x34.sv",
       "rtl/sram_128x64.sv",
       "tb/impairment_engine_tb_pkg.sv",
+      "tb/impairment_engine_tb_checks.sv",
       "tb/impairment_engine_tb.sv"
     ],
     "inc": [],

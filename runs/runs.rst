@@ -279,6 +279,8 @@ Record                                Decision
                                       channel widths and IR split, each seen to fail
 ``clock_report_first.rst``            the own clock report, and the views' stated
                                       insertion delay against the partitions' own
+``mutants_third.rst``                 the fourteen survivors' premises as testbench
+                                      assertions and SBY proofs
 ===================================== ======================================================
 
 Each routed level also has the excerpts of its sign-off reports

@@ -100,6 +100,25 @@ module impairment_engine_tb;
         .scan_out           (scan_out)
     );
 
+    impairment_engine_tb_checks #(
+        .FLOWS (FLOWS)
+    ) u_checks (
+        .clk         (clk),
+        .axi_clk     (axi_clk),
+        .rst_n       (rst_n),
+        .axi_rst_n   (axi_rst_n),
+        .desc_valid  (desc_valid),
+        .desc_ready  (desc_ready),
+        .axi_awaddr  (axi_awaddr),
+        .axi_awvalid (axi_awvalid),
+        .axi_awready (axi_awready),
+        .axi_wvalid  (axi_wvalid),
+        .axi_wready  (axi_wready),
+        .axi_bresp   (axi_bresp),
+        .axi_bvalid  (axi_bvalid),
+        .axi_bready  (axi_bready)
+    );
+
     // =========================================================================
     // Run settings
     // =========================================================================

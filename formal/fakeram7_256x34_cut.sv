@@ -1,0 +1,13 @@
+// =============================================================================
+// fakeram7_256x34_cut.sv : memory macro cut out for proofs, read data free
+// =============================================================================
+module fakeram7_256x34 (
+    input  logic              clk,
+    input  logic              ce_in,
+    input  logic              we_in,
+    input  logic [7:0] addr_in,
+    input  logic [33:0] wd_in,
+    output logic [33:0] rd_out
+);
+
+endmodule

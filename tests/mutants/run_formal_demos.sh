@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# =============================================================================
+# run_formal_demos.sh : each partition-input property seen to fail on a patch
+# =============================================================================
+# run_formal_demos.sh WORK: runs the proofs of formal/ on a copy of the
+# sources with one patch applied, for each patch of tests/mutants/formal (the
+# top's proof, with the flow-state patch of the testbench's checks) and of
+# tests/mutants/formal_partitions (the partitions' proofs). Passes when every
+# patched run ends with a counterexample.
+set -u
+work=${1:?usage: run_formal_demos.sh WORK}
+root=$(pwd)
+status=0
+for patch in tests/mutants/formal/*.patch tests/mutants/flow_state_before_init.patch tests/mutants/formal_partitions/*.patch; do
+    name=$(basename "$patch" .patch)
+    job=top_interfaces.sby
+    [[ $patch == */formal_partitions/* ]] && job=partition_guarantees.sby
+    rm -rf "$work/$name"
+    mkdir -p "$work/$name"
+    cp -r rtl formal "$work/$name/"
+    patch -s -p1 -d "$work/$name" < "$root/$patch" || { echo "FORMAL DEMO FAIL $name: the patch does not apply"; status=1; continue; }
+    # The bounded job writes no trace here, because replaying a long trace
+    # takes minutes; the failed output is named from the witness map instead.
+    sed -i 's/^multiclock on$/multiclock on\nvcd off/' "$work/$name/formal/top_interfaces.sby"
+    task=""
+    [[ $job == top_interfaces.sby ]] && task=bounded
+    (cd "$work/$name/formal" && sby -f "$job" $task > sby.log 2>&1)
+    line=$(grep -m 1 'failed assertion' "$work/$name/formal/sby.log" | sed 's/.*summary: *//')
+    if [ -z "$line" ]; then
+        line=$(python3 - "$work/$name/formal" <<'PYTHON'
+import json, re, sys
+from pathlib import Path
+folder = Path(sys.argv[1]) / "top_interfaces_bounded"
+found = re.search(r"Output (\d+) of miter .* asserted in frame (\d+)", (folder / "logfile.txt").read_text() if (folder / "logfile.txt").exists() else (folder.parent / "sby.log").read_text())
+if found:
+    name = json.loads((folder / "model/design_aiger.ywa").read_text())["asserts"][int(found[1])][-1]
+    text = (folder / "model/design.il").read_text()
+    place = re.search(r'attribute \\src "([^"]+)"\n(?:  attribute .*\n)*  cell \$check \\_witness_\.' + re.escape(name[1:]) + r"\b", text)
+    print(f"failed assertion at {place[1] if place else name} frame {found[2]}")
+PYTHON
+)
+    fi
+    if grep -q 'DONE (FAIL' "$work/$name/formal/sby.log" && [ -n "$line" ]; then
+        echo "FORMAL DEMO PASS $name: $line"
+    else
+        echo "FORMAL DEMO FAIL $name: $(tail -n 1 "$work/$name/formal/sby.log")"
+        status=1
+    fi
+done
+exit $status
