@@ -13,6 +13,7 @@ SHELL         := /bin/bash
 include tools/tools.mk
 include tools/sim_checks.mk
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include scripts/clock_checks.mk
 
@@ -57,7 +58,7 @@ SIGNOFF_THREADS ?= 4
 SIGNOFF_STEPS   := handoff route-impairment_engine \
                    signoff-lane_pair signoff-statistics signoff-impairment_engine \
                    scan-shift-lane_pair+scan-shift-statistics+scan-shift-impairment_engine \
-                   reset-x+reset-x-netlist+flat-timing+clock-report \
+                   reset-x+reset-x-netlist+flat-timing+clock-report+top-view-check \
                    slvt-share+utilization+channel-widths+ir-split
 
 $(foreach level,$(LEVELS),$(eval signoff-$(level): ; \
@@ -97,6 +98,9 @@ help:
 	@echo "reset-x, scan-shift    the project's own four-state reset and scan shift simulations"
 	@echo "own-checks             SLVT share, utilization, channel widths and IR split of the last layouts"
 	@echo "clock-report           insertion delay and skew at port registers of every level, by corner and mode"
+	@echo "handoff                hand-off views of both partitions and of the top"
+	@echo "flat-timing            flat timing of the routed block, with every partition instance held to its budgets"
+	@echo "top-view-check         the top's timing views against flat timing at every port"
 	@echo "Tools and their own targets: tools/README.rst; layout stages: flow/flow.mk"
 
 SIGNOFF_PHONY := signoff $(addprefix signoff-,$(LEVELS))

@@ -289,7 +289,7 @@ $(foreach level,$(PARTITION_LEVELS),\
   $(eval views-$(level): build/$(level)/final/$(level).gds \
       $(foreach corner,$(LAYOUT_VIEW_CORNERS),build/$(level)/views/$(level)_$(corner).lib)))
 
-handoff: $(addprefix views-,$(PARTITION_LEVELS))
+handoff: $(addprefix views-,$(PARTITION_LEVELS)) views-impairment_engine
 
 .PHONY: handoff $(addprefix route-,$(PARTITION_LEVELS)) $(addprefix views-,$(PARTITION_LEVELS)) \
         $(addprefix picture-routed-,$(PARTITION_LEVELS))
