@@ -55,51 +55,62 @@ set_timing_derate -late  -cell_check 1.10 $memories
 source /opt/signoff/sdc.tcl
 set clock [at_mean_arrival clk]
 
-# Budgets are one set for all four instances. West inputs come from flops in
-# the top's west strip, one channel away: clock to output and about 30 um of
-# wire take under 150 ps, so 400 ps leaves the top room for fan-out and the
-# lane pair 570 ps to its input registers. West outputs feed the top's accept
-# logic (a 48-bit compare on port_floor), so they must be out by 450 ps. The
-# event links leave by 450 ps and cross a channel of at most 12 um into
-# statistics, whose input budget is 500 ps.
-#
-# Every functional port is a flop's output, here or in the driving level,
-# so each output holds its old value for at least 20 ps after the clock and
-# each input may count on that. The top meets the same bound at lane pair
-# 0's bus_in, which it takes from its own port. Scan ports keep 0, because
-# they come from the top's ports.
-# The bound holds in shift too, because the timer still times the scan
-# flops' data pins there.
-set west_inputs [get_ports {core_rst acc_* hold_* tw_*}]
-set west_outputs [get_ports {port_open* port_floor* vrd_*}]
-set east_outputs [get_ports {evt_*}]
-set scan_inputs [get_ports {scan_in* scan_en}]
-set scan_outputs [get_ports {scan_out*}]
-set budgets [dict get {
-    func   {west_in 400 west_out 550 east_out 550 bus_in 600 bus_out 550 scan_in 400 scan_out 550}
-    layout {west_in 400 west_out 550 east_out 550 bus_in 600 bus_out 550 scan_in 400 scan_out 550}
-    shift  {west_in 2000 west_out 2000 east_out 2000 bus_in 2000 bus_out 2000 scan_in 2000 scan_out 2000}
-} $mode]
-set hold 20
+# Budgets are one set for all four instances, derived from flat timing of
+# the assembled block: each window of arrivals at a pin runs from the
+# earliest flat arrival at any instance, less 10 ps, to the latest plus a
+# margin, as the plan derives. The margin is 25 ps where a partition drives
+# the pin, 100 ps where the top's logic does and 50 ps where the top's
+# ports do, because the top's own arrivals move between its layouts. A minimum (hold) and a maximum (setup) input
+# delay bound an input's arrival; at an output the window is the hold
+# uncertainty less the minimum output delay to the period less the setup
+# uncertainty and the maximum output delay. Lane pair 0 takes bus_in from
+# the top's north port, and the top delays those bits until they meet the
+# minimum here. scan_en has no timed path in either mode, so it keeps the
+# plan's budget. In shift the maximum is the top's 2.0 ns, or the flat
+# arrival and margin where the top's own ports feed the pins.
+#                  min    max  shift
+set budgets {
+    core_rst        85    620   2000
+    west_in         20    400   2000
+    hold_in         25    390   2000
+    table_in        20    480   2000
+    port_open      -30    760   2000
+    port_floor     -25    750   2000
+    verdict_out    -20    730   2000
+    event_out      -35    690   2000
+    bus_in          30    820   2270
+    bus_out        -20    620   2000
+    scan_in          0    790   2300
+    scan_enable      0    400   2000
+    scan_out       -55    610   2000
+}
 
-# West edge
-set_input_delay  {*}$clock -max [dict get $budgets west_in] $west_inputs
-set_input_delay  {*}$clock -min $hold $west_inputs
-set_output_delay {*}$clock -max [dict get $budgets west_out] $west_outputs
-set_output_delay {*}$clock -min [expr {-$hold}] $west_outputs
+set groups [dict create \
+    core_rst    {in  core_rst} \
+    west_in     {in  acc_*} \
+    hold_in     {in  hold_*} \
+    table_in    {in  tw_*} \
+    port_open   {out port_open*} \
+    port_floor  {out port_floor*} \
+    verdict_out {out vrd_*} \
+    event_out   {out evt_*} \
+    bus_in      {in  bus_in*} \
+    bus_out     {out bus_out*} \
+    scan_in     {in  scan_in*} \
+    scan_enable {in  scan_en} \
+    scan_out    {out scan_out*}]
 
-# East edge
-set_output_delay {*}$clock -max [dict get $budgets east_out] $east_outputs
-set_output_delay {*}$clock -min [expr {-$hold}] $east_outputs
-
-# North and south edges: the bus station
-set_input_delay  {*}$clock -max [dict get $budgets bus_in] [get_ports bus_in*]
-set_input_delay  {*}$clock -min $hold [get_ports bus_in*]
-set_output_delay {*}$clock -max [dict get $budgets bus_out] [get_ports bus_out*]
-set_output_delay {*}$clock -min [expr {-$hold}] [get_ports bus_out*]
-
-# Scan
-set_input_delay  {*}$clock -max [dict get $budgets scan_in] $scan_inputs
-set_input_delay  {*}$clock -min 0 $scan_inputs
-set_output_delay {*}$clock -max [dict get $budgets scan_out] $scan_outputs
-set_output_delay {*}$clock -min 0 $scan_outputs
+foreach {group floor limit shift_limit} $budgets {
+    if {$mode eq "shift"} {
+        set limit $shift_limit
+    }
+    lassign [dict get $groups $group] direction patterns
+    set ports [get_ports $patterns]
+    if {$direction eq "in"} {
+        set_input_delay  {*}$clock -max $limit $ports
+        set_input_delay  {*}$clock -min $floor $ports
+    } else {
+        set_output_delay {*}$clock -max $limit $ports
+        set_output_delay {*}$clock -min $floor $ports
+    }
+}

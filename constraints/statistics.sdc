@@ -55,36 +55,51 @@ set_timing_derate -late  -cell_check 1.10 $memories
 source /opt/signoff/sdc.tcl
 set clock [at_mean_arrival clk]
 
-# Every port is on the west edge. Event links leave a lane pair by 450 ps and
-# cross at most 12 um of channel, so 500 ps holds for all eight. Counter
-# commands and the core reset come from the top's west strip through the
-# channel between lane pairs 1 and 2 (about 150 um with repeaters), and the
-# responses return the same way, so they get the same 500 ps in and 550 ps out.
-#
-# Every functional input is driven by a flop in a lane pair or the top, and
-# those levels hold their outputs for 20 ps after the clock, as the outputs
-# here do. Scan ports keep 0, because they come from the top's ports.
-# The bound holds in shift too, because the timer still times the scan
-# flops' data pins there.
-set inputs [get_ports {core_rst evt_* cnt_req_*}]
-set outputs [get_ports {cnt_rsp_* stats_ready}]
-set scan_inputs [get_ports {scan_in* scan_en}]
-set scan_outputs [get_ports {scan_out*}]
-set budgets [dict get {
-    func   {in 500 out 550}
-    layout {in 500 out 550}
-    shift  {in 2000 out 2000}
-} $mode]
-set hold 20
+# Budgets derived from flat timing of the assembled block: each window of
+# arrivals at a pin runs from the earliest flat arrival less 10 ps to the
+# latest plus a margin, as the plan derives: 25 ps where a lane pair drives
+# the pin, 100 ps where the top's logic does and 50 ps where the top's
+# ports do. A minimum (hold) and a maximum
+# (setup) input delay bound an input's arrival; at an output the window is
+# the hold uncertainty less the minimum output delay to the period less the
+# setup uncertainty and the maximum output delay. The scan inputs come from
+# the top's ports, whose hold budget of 0 they keep, and scan_en, which has
+# no timed path in either mode, keeps the plan's budget. In shift the
+# maximum is the top's 2.0 ns, or the flat arrival and margin where the
+# top's own ports feed the pins. Every port is on the west edge.
+#                  min    max  shift
+set budgets {
+    core_rst       105    500   2000
+    event_in        40    280   2000
+    command_in      45    490   2000
+    response_out   -25    750   2000
+    ready_out      -20    780   2000
+    scan_in          0    770   2280
+    scan_enable      0    500   2000
+    scan_out       -40    630   2000
+}
 
-# West edge
-set_input_delay  {*}$clock -max [dict get $budgets in] $inputs
-set_input_delay  {*}$clock -min $hold $inputs
-set_output_delay {*}$clock -max [dict get $budgets out] $outputs
-set_output_delay {*}$clock -min [expr {-$hold}] $outputs
+set groups [dict create \
+    core_rst     {in  core_rst} \
+    event_in     {in  evt_*} \
+    command_in   {in  cnt_req_*} \
+    response_out {out cnt_rsp_*} \
+    ready_out    {out stats_ready} \
+    scan_in      {in  scan_in*} \
+    scan_enable  {in  scan_en} \
+    scan_out     {out scan_out*}]
 
-# Scan
-set_input_delay  {*}$clock -max [dict get $budgets in] $scan_inputs
-set_input_delay  {*}$clock -min 0 $scan_inputs
-set_output_delay {*}$clock -max [dict get $budgets out] $scan_outputs
-set_output_delay {*}$clock -min 0 $scan_outputs
+foreach {group floor limit shift_limit} $budgets {
+    if {$mode eq "shift"} {
+        set limit $shift_limit
+    }
+    lassign [dict get $groups $group] direction patterns
+    set ports [get_ports $patterns]
+    if {$direction eq "in"} {
+        set_input_delay  {*}$clock -max $limit $ports
+        set_input_delay  {*}$clock -min $floor $ports
+    } else {
+        set_output_delay {*}$clock -max $limit $ports
+        set_output_delay {*}$clock -min $floor $ports
+    }
+}

@@ -25,46 +25,138 @@ vars = { MODE = "shift" }
 # -----------------------------------------------------------------------------
 # Port budgets, one set for all four instances
 # -----------------------------------------------------------------------------
-# Functional outputs hold for 20 ps after the clock, and inputs count on it
+# The constraints' budgets, derived from flat timing of the assembled block.
+# In shift every minimum is as in func, and every maximum 2.0 ns or, where
+# the top's own ports feed the pins, the flat arrival and margin.
+[[timing.port]]
+name      = ["core_rst"]
+modes     = ["func"]
+input_ns  = [0.085, 0.62]
+
+[[timing.port]]
+name      = ["acc_*"]
+modes     = ["func"]
+input_ns  = [0.02, 0.4]
+
+[[timing.port]]
+name      = ["hold_*"]
+modes     = ["func"]
+input_ns  = [0.025, 0.39]
+
+[[timing.port]]
+name      = ["tw_*"]
+modes     = ["func"]
+input_ns  = [0.02, 0.48]
+
 [[timing.port]]
 name      = ["bus_in*"]
 modes     = ["func"]
-input_ns  = [0.02, 0.60]
+input_ns  = [0.03, 0.82]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.79]
+
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+
+[[timing.port]]
+name      = ["port_open*"]
+modes     = ["func"]
+output_ns  = [-0.03, 0.76]
+
+[[timing.port]]
+name      = ["port_floor*"]
+modes     = ["func"]
+output_ns  = [-0.025, 0.75]
+
+[[timing.port]]
+name      = ["vrd_*"]
+modes     = ["func"]
+output_ns  = [-0.02, 0.73]
+
+[[timing.port]]
+name      = ["evt_*"]
+modes     = ["func"]
+output_ns  = [-0.035, 0.69]
 
 [[timing.port]]
 name      = ["bus_out*"]
 modes     = ["func"]
-output_ns = [-0.02, 0.55]
-
-[[timing.port]]
-name      = ["core_rst", "acc_*", "hold_*", "tw_*"]
-modes     = ["func"]
-input_ns  = [0.02, 0.40]
-
-[[timing.port]]
-name      = ["scan_in*", "scan_en"]
-modes     = ["func"]
-input_ns  = [0.0, 0.40]
-
-[[timing.port]]
-name      = ["port_open*", "port_floor*", "vrd_*", "evt_*"]
-modes     = ["func"]
-output_ns = [-0.02, 0.55]
+output_ns  = [-0.02, 0.62]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.55]
+output_ns  = [-0.055, 0.61]
 
 [[timing.port]]
-name      = ["bus_in*", "core_rst", "acc_*", "hold_*", "tw_*"]
+name      = ["core_rst"]
+modes     = ["shift"]
+input_ns  = [0.085, 2.0]
+
+[[timing.port]]
+name      = ["acc_*"]
 modes     = ["shift"]
 input_ns  = [0.02, 2.0]
 
 [[timing.port]]
-name      = ["bus_out*", "port_open*", "port_floor*", "vrd_*", "evt_*"]
+name      = ["hold_*"]
 modes     = ["shift"]
-output_ns = [-0.02, 2.0]
+input_ns  = [0.025, 2.0]
+
+[[timing.port]]
+name      = ["tw_*"]
+modes     = ["shift"]
+input_ns  = [0.02, 2.0]
+
+[[timing.port]]
+name      = ["bus_in*"]
+modes     = ["shift"]
+input_ns  = [0.03, 2.27]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.3]
+
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["port_open*"]
+modes     = ["shift"]
+output_ns  = [-0.03, 2]
+
+[[timing.port]]
+name      = ["port_floor*"]
+modes     = ["shift"]
+output_ns  = [-0.025, 2]
+
+[[timing.port]]
+name      = ["vrd_*"]
+modes     = ["shift"]
+output_ns  = [-0.02, 2]
+
+[[timing.port]]
+name      = ["evt_*"]
+modes     = ["shift"]
+output_ns  = [-0.035, 2]
+
+[[timing.port]]
+name      = ["bus_out*"]
+modes     = ["shift"]
+output_ns  = [-0.02, 2]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns  = [-0.055, 2]
 
 [[timing.port]]
 name      = ["*"]

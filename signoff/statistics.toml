@@ -25,36 +25,88 @@ vars = { MODE = "shift" }
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
-# Functional outputs hold for 20 ps after the clock, and inputs count on it
+# The constraints' budgets, derived from flat timing of the assembled block.
+# In shift every minimum is as in func, and every maximum 2.0 ns or, where
+# the top's own ports feed the pins, the flat arrival and margin.
 [[timing.port]]
-name      = ["core_rst", "evt_*", "cnt_req_*"]
+name      = ["core_rst"]
 modes     = ["func"]
-input_ns  = [0.02, 0.50]
+input_ns  = [0.105, 0.5]
 
 [[timing.port]]
-name      = ["scan_in*", "scan_en"]
+name      = ["evt_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.50]
+input_ns  = [0.04, 0.28]
 
 [[timing.port]]
-name      = ["cnt_rsp_*", "stats_ready"]
+name      = ["cnt_req_*"]
 modes     = ["func"]
-output_ns = [-0.02, 0.55]
+input_ns  = [0.045, 0.49]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.77]
+
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["cnt_rsp_*"]
+modes     = ["func"]
+output_ns  = [-0.025, 0.75]
+
+[[timing.port]]
+name      = ["stats_ready"]
+modes     = ["func"]
+output_ns  = [-0.02, 0.78]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.55]
+output_ns  = [-0.04, 0.63]
 
 [[timing.port]]
-name      = ["core_rst", "evt_*", "cnt_req_*"]
+name      = ["core_rst"]
 modes     = ["shift"]
-input_ns  = [0.02, 2.0]
+input_ns  = [0.105, 2.0]
 
 [[timing.port]]
-name      = ["cnt_rsp_*", "stats_ready"]
+name      = ["evt_*"]
 modes     = ["shift"]
-output_ns = [-0.02, 2.0]
+input_ns  = [0.04, 2.0]
+
+[[timing.port]]
+name      = ["cnt_req_*"]
+modes     = ["shift"]
+input_ns  = [0.045, 2.0]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.28]
+
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["cnt_rsp_*"]
+modes     = ["shift"]
+output_ns  = [-0.025, 2]
+
+[[timing.port]]
+name      = ["stats_ready"]
+modes     = ["shift"]
+output_ns  = [-0.02, 2]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns  = [-0.04, 2]
 
 [[timing.port]]
 name      = ["*"]

@@ -32,9 +32,9 @@ report_corner_timing first_route $timing_corners
 # -----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+puts "partition inputs: [pad_driven_partition_inputs $partition_input_margin $partition_input_delay_cells 4 \
+    -global_routing] delay cells in front of partition inputs"
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
-puts "partition inputs: [pad_partition_inputs u_lane_pair_0/bus_in* $north_bus_floor $north_bus_margin \
-    $north_bus_delay_cells 4 -global_routing] delay cells in front of lane pair 0's bus_in"
 detailed_placement
 check_placement
 connect_supplies

@@ -52,16 +52,17 @@ proc pin_early_arrival {pin corner} {
     return $earliest
 }
 
-# Lane pair 0 takes the bus from the top's north port, so the top's layout
-# sets when its bus_in bits may first change. Each pin must see its data no
-# earlier than the lane pair's hold budget after the lane pair's mean clock
-# arrival, with a margin, at the fast corner. A delay cell goes in front of
-# every pin that is still short, a round at a time: the first of CELLS
-# (pairs of a cell and its delay at the fast corner, quickest first) that
-# makes up the shortfall, or the slowest.
-proc pad_partition_inputs {pattern floor margin cells rounds parasitics} {
+# The top's layout sets when each partition input that it drives may first
+# change: lane pair 0's bus_in from the north port, and every input from the
+# top's own logic. Each pin must see its data no earlier than the
+# partition's hold budget after the partition's mean clock arrival, with a
+# margin, at the fast corner. A delay cell goes in front of every pin that
+# is still short, a round at a time: the first of CELLS (pairs of a cell and
+# its delay at the fast corner, quickest first) that makes up the
+# shortfall, or the slowest.
+proc pad_partition_inputs {pins floor margin cells rounds parasitics} {
     set views [block_views]
-    set pins [get_pins $pattern]
+    set pattern [get_full_name [lindex $pins 0]]
     set inst [get_cells -of_objects [lindex $pins 0]]
     set master [get_property $inst ref_name]
     set clock_pin [get_pins [get_full_name $inst]/clk]
@@ -96,7 +97,72 @@ proc pad_partition_inputs {pattern floor margin cells rounds parasitics} {
         estimate_parasitics $parasitics
     }
     if {[llength $short] > 0} {
-        error "partition inputs: $pattern still short after $rounds rounds"
+        error "partition inputs: [llength $pins] pins from $pattern still short after $rounds rounds"
+    }
+    return $added
+}
+
+# Hold budgets of a partition's inputs, as pairs of a port pattern and its
+# -min input delay, read from its constraints in an interpreter of their own
+proc partition_input_floors {block} {
+    set child [interp create]
+    $child eval {
+        set ::env(MODE) func
+        set ::floors {}
+        proc set_input_delay {args} {
+            set at [lsearch -exact $args -min]
+            if {$at >= 0} {
+                foreach pattern [lindex $args end] {
+                    lappend ::floors $pattern [lindex $args [expr {$at + 1}]]
+                }
+            }
+        }
+        proc get_ports {patterns} { return $patterns }
+        proc at_mean_arrival {clock} { return [list -clock $clock] }
+        foreach command {create_clock set_clock_uncertainty set_case_analysis set_driving_cell set_load
+                         set_timing_derate get_clocks get_lib_cells all_inputs all_outputs set_output_delay} {
+            proc $command {args} { return {} }
+        }
+        rename source tcl_source
+        proc source {file} {
+            if {![string match */signoff/sdc.tcl $file]} {
+                uplevel 1 [list tcl_source $file]
+            }
+        }
+    }
+    $child eval [list tcl_source [file join [file dirname $::flow_dir] constraints $block.sdc]]
+    set floors [$child eval {set ::floors}]
+    interp delete $child
+    return $floors
+}
+
+# Every partition input that the top drives, by instance and port pattern,
+# held to its partition's hold budget. Inputs driven from another
+# partition's pin are left to that partition.
+proc pad_driven_partition_inputs {margin cells rounds parasitics} {
+    set added 0
+    foreach inst [get_cells -filter "is_macro == 1"] {
+        set master [get_property $inst ref_name]
+        if {![dict exists [block_views] $master]} {
+            continue
+        }
+        foreach {pattern floor} [partition_input_floors $master] {
+            set pins {}
+            foreach pin [get_pins -quiet [get_full_name $inst]/$pattern] {
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net eq ""} {
+                    continue
+                }
+                set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+                if {$driver ne "" && [dict exists [block_views] [get_property [get_cells -of_objects $driver] ref_name]]} {
+                    continue
+                }
+                lappend pins $pin
+            }
+            if {[llength $pins] > 0} {
+                incr added [pad_partition_inputs $pins $floor $margin $cells $rounds $parasitics]
+            }
+        }
     }
     return $added
 }

@@ -110,14 +110,14 @@ set route_hold_margin      20
 set hold_cells             {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent    40
 
-# Lane pair 0's bus_in bits must not change before the lane pair's hold
-# budget after its mean clock arrival, because the lane pair counts on that
-# in all four instances. The delay cells go with their delay at the fast
-# corner into a light load, in ps.
-set north_bus_floor        30
-set north_bus_margin       5
-set north_bus_delay_cells  {HB1xp67_ASAP7_75t_R 13 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 28
-                            HB4xp67_ASAP7_75t_R 36}
+# Partition inputs that the top drives, lane pair 0's bus_in among them,
+# must not change before their partition's hold budget after its mean clock
+# arrival, because the partition counts on that in every instance. The
+# delay cells go with their delay at the fast corner into a light load, in
+# ps.
+set partition_input_margin 5
+set partition_input_delay_cells {HB1xp67_ASAP7_75t_R 13 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 28
+                                 HB4xp67_ASAP7_75t_R 36}
 
 # -----------------------------------------------------------------------------
 # Routing
