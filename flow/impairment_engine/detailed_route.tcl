@@ -28,14 +28,19 @@ detailed_route -output_drc $::route_dir/detailed_route_drc.rpt \
 route_violations detailed_route $::route_dir/detailed_route_drc.rpt
 
 # -----------------------------------------------------------------------------
-# Clock balance on the extracted routes
+# Clock balance and partition input hold on the extracted routes
 # -----------------------------------------------------------------------------
 # Estimates before routing take the top's clock wires as M5 wires, and its
 # trunks run on M7, so the routed top registers came about 10 ps earlier
 # than the tree was built for. The buffers at the partitions' clock pins are
-# sized on the extracted routes, and their wires routed again.
+# sized on the extracted routes. The estimates also put the counter command
+# bits to statistics, which cross the column, 23 ps later than extraction
+# does, so the partition inputs that the top drives are held to their hold
+# budgets once more. The wires of the cells that change are routed again.
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 size_partition_clock_drivers $partition_clock_drivers {}
+puts "partition inputs: [pad_driven_partition_inputs $partition_input_margin $partition_input_delay_cells 4 \
+    {}] delay cells in front of partition inputs on the extracted routes"
 detailed_placement
 check_placement
 detailed_route -output_drc $::route_dir/clock_balance_drc.rpt \

@@ -94,7 +94,9 @@ proc pad_partition_inputs {pins floor margin cells rounds parasitics} {
             insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name input_delay -net_name input_delay
             incr added
         }
-        estimate_parasitics $parasitics
+        if {$parasitics ne ""} {
+            estimate_parasitics $parasitics
+        }
     }
     if {[llength $short] > 0} {
         error "partition inputs: [llength $pins] pins from $pattern still short after $rounds rounds"

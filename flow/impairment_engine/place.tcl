@@ -37,6 +37,12 @@ write_record chains.txt [stitch_scan_chains $scan_chains $scan_groups $scan_band
 # is a lane pair pin. scan_en and the reset get buffer trees here, before
 # the final placement.
 buffer_ports -buffer_cell $port_buffer_cell
+
+# The bus_in port buffers stay buffers. The delay that lane pair 0's hold
+# budget asks for goes in behind them, and a delay cell in their place
+# would add its slow-corner delay to the bus as well.
+set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports bus_in*]] \
+    -filter "direction == input"]]
 set_max_fanout $max_fanout [current_design]
 repair_design
 connect_supplies

@@ -113,9 +113,11 @@ set hold_buffer_percent    40
 # Partition inputs that the top drives, lane pair 0's bus_in among them,
 # must not change before their partition's hold budget after its mean clock
 # arrival, because the partition counts on that in every instance. The
+# margin covers what extraction reads earlier than the global routes (one
+# counter command bit came 3.7 ps short of 45 ps with a margin of 5). The
 # delay cells go with their delay at the fast corner into a light load, in
 # ps.
-set partition_input_margin 5
+set partition_input_margin 10
 set partition_input_delay_cells {HB1xp67_ASAP7_75t_R 13 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 28
                                  HB4xp67_ASAP7_75t_R 36}
 

@@ -40,11 +40,12 @@ write_timing_model -library_name $view_name $views_dir/$view_name.lib
 # a margin for what the model cannot state, chiefly the partitions' input
 # wires, which their views lump into one pin capacitance. Against flat
 # timing the view read at most 3.0 ps short on clock-to-output, 1.0 ps on
-# setup and 7.6 ps on hold without them.
+# setup and 7.6 ps on hold without them, and with a setup margin of 2 ps a
+# later layout still read 0.02 ps short at scan_in[17].
 set late_derate         1.05
 set early_derate        0.95
 set view_output_margin  5
-set view_setup_margin   2
+set view_setup_margin   5
 set view_hold_margin    10
 
 # A table's values, scaled and offset

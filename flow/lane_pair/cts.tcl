@@ -16,18 +16,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx* DFFLQ* DHL* DLL*}
 # -----------------------------------------------------------------------------
 # Port buffers
 # -----------------------------------------------------------------------------
-# Every input but the bus meets a buffer at its pin and every output leaves
-# from one, so that the views state one cell's load and a sharp edge at
-# each pin, and the wire behind a pin stays inside the partition where its
-# delay is timed. Repair keeps these cells as they are, because a delay cell
-# in their place would slow the wire again. Each bus_in bit is driven from
-# the output buffer at the facing bus_out pin of the lane pair above, or
-# from the top's north port, across a few microns, and that cell drives the
-# wire to the station as well, so a second buffer there would only add a
-# cell a bit.
-set_dont_touch [get_nets bus_in*]
+# Every input meets a buffer at its pin and every output leaves from one, so
+# that the views state one cell's load and a sharp edge at each pin, and the
+# wire behind a pin stays inside the partition where its delay is timed.
+# Repair keeps these cells as they are, because a delay cell in their place
+# would slow the wire again. Without the buffer at bus_in, the top's delay
+# cell at the north port drove lane pair 0's wire to the station with an
+# edge of 283 ps.
 set port_buffers [port_buffer_cells $port_buffer $output_port_buffer]
-unset_dont_touch [get_nets bus_in*]
 set_dont_touch $port_buffers
 puts "port buffers: [llength $port_buffers]"
 
