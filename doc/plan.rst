@@ -395,6 +395,13 @@ Bus pins on the north and south edges have equal x positions, so the channel
 wires between stacked lane pairs are straight, and the top's bus pins lie
 directly above lane pair 0 and below lane pair 3.
 
+Every input pin of a partition meets a buffer placed at the pin (BUFx2)
+and every output leaves from one (BUFx4), so that the wire behind a pin
+stays inside the partition, where its delay is timed, and the timing views
+state one cell's load and a sharp edge at the boundary. A stacked lane
+pair's ``bus_in`` bit is thus driven from the buffer at the facing
+``bus_out`` pin across a few microns of channel, with no cell between.
+
 The 692 west pins need 66 um at a pitch of two M4 tracks, within the 103.68 um
 edge. The top's west edge holds about 1,555 pins, and each lane pair's
 descriptor and verdict pins (346) lie beside that lane pair. The AXI, clock
@@ -436,7 +443,11 @@ power comes from the activity of the testbench's workload run.
 The ``clk`` pin sits at the middle of the west edge. The top's tree runs
 along the west strip, reaches each lane pair's west clock pin directly and
 statistics through the channel between lane pairs 1 and 2, and is balanced
-against each partition's insertion delay as its timing views give it. Within
+against each partition's insertion delay as its timing views give it. The
+tree is built with a skew limit of 10 ps, and each partition's clock pin has
+a buffer of its own, which is sized on the extracted routes so that the
+partition's registers arrive within 10 ps of the mean of the top's at both
+corners. Within
 a partition the macro clock pins join the register tree. The ``axi_clk`` pin
 sits beside ``clk`` and drives only the AXI slave in the west strip. Its tree
 is balanced against the top's ``clk`` registers that exchange data with it.
@@ -448,39 +459,77 @@ is balanced against the top's ``clk`` registers that exchange data with it.
 ----------------
 
 The lane pair carries one port-budget set, which holds at all four
-instances. The budgets are external delays against the mean clock arrival at
-the registers and are given in the following table, with the reason for
-each.
+instances, and statistics one of its own. The first set was planned from
+the edge budgets: ``bus_in`` at 0.60 ns (0.55 ns at the north edge plus
+50 ps of top wire), ``bus_out`` at 0.55 ns, west inputs at 0.40 ns, west and
+east outputs at 0.55 ns, statistics' inputs at 0.50 ns and outputs at
+0.55 ns, with a hold bound of 20 ps on every functional port. Flat timing
+of the assembled block then showed lane pair 0 taking ``bus_in`` 141 ps
+after that budget, and the scan inputs up to 326 ps after theirs, so both
+sets were derived again from flat timing.
 
-========================= ========= =====================================================
-Ports                     Budget    Reason
-========================= ========= =====================================================
-``bus_in``                0.60 in   0.55 ns at the north edge plus 50 ps of top wire
-``bus_out``               0.55 out  0.50 ns at the south edge plus 50 ps of top wire
-west inputs               0.40 in   flops in the west strip one channel away
-west outputs              0.55 out  feed the top's accept logic
-``evt_*`` (east)          0.55 out  cross at most 12 um into statistics
-========================= ========= =====================================================
+A budget is a window of arrivals at the pin, counted from the instance's
+mean clock arrival. At an input it runs from the minimum (hold) to the
+maximum (setup) input delay. At an output it runs from the hold uncertainty
+(8 ps) less the minimum output delay to the period less the setup
+uncertainty (30 ps) and the maximum output delay. Each window is derived
+from the earliest and latest flat arrival at any instance, at the slow and
+fast corners and in both modes, by the following rules:
 
-Between stacked lane pairs, an output that meets its 0.55 ns output delay
-leaves by 0.45 ns after the clock, and at most 50 ps of channel wire brings
-it to the next lane pair by 0.50 ns, within that pair's 0.60 ns input delay.
-The north pair takes the bus from the edge, the south pair drives it off,
-and the middle two take it from their neighbours under the same set. Each
-lane pair therefore has 0.40 ns from ``bus_in`` to its station and 0.45 ns
-from its station to ``bus_out``, for about 50 um of wire each way.
-Statistics takes its inputs at 0.50 ns and its outputs at 0.55 ns.
+* The minimum is the earliest arrival less 10 ps, rounded down to 5 ps.
+* The maximum is the latest functional arrival plus a margin, rounded up to
+  10 ps. The margin is 25 ps where a partition drives the pin, 50 ps where
+  the top's ports do (``scan_in``, lane pair 0's ``bus_in``) and 100 ps
+  where the top's logic does (``core_rst``, ``acc_*``, ``hold_*``,
+  ``tw_*``, ``cnt_req_*``), because the top's own arrivals moved by up to
+  82 ps between two top layouts.
+* In shift the maximum is 2.0 ns, the specification's shift budget at the
+  top, or the flat shift arrival with the same margin where the top's ports
+  feed the pin.
+* ``bus_in`` takes its minimum from lane pairs 1 to 3, which take the bus
+  from the lane pair above. The top delays lane pair 0's bits at the north
+  port, and every other input that it drives, until each meets its
+  partition's minimum.
+* Scan inputs keep the top ports' hold budget of 0, and ``scan_en``, which
+  has no timed path in either mode, keeps the planned budget.
 
-Every functional port of a partition is driven by a flop in a lane pair,
-statistics or the top. Each partition's outputs therefore hold their old
-value for at least 20 ps after the mean clock arrival (an output delay of
--20 ps for hold), and its inputs count on that (an input delay of 20 ps for
-hold), in both modes. A flop's clock to output is about 30 ps at the fast
-corner, so the bound costs no delay cells at the driving end, and it spares
-the lane pair about 600 of the hold cells that a bound of zero put on its
-input paths. The top meets the same bound at lane pair 0's ``bus_in``, which
-it takes from its own port. Scan ports keep a bound of zero, because they
-come from the top's ports.
+The budgets of both partitions are given in the following table in ps.
+
+=========== ================ ==== ====== ======== ================
+Partition   Ports            Dir  Min    Max      Shift maximum
+=========== ================ ==== ====== ======== ================
+lane pair   ``core_rst``     in   85     620      2,000
+lane pair   ``acc_*``        in   20     400      2,000
+lane pair   ``hold_*``       in   25     390      2,000
+lane pair   ``tw_*``         in   20     480      2,000
+lane pair   ``bus_in``       in   30     820      2,270
+lane pair   ``scan_in``      in   0      790      2,300
+lane pair   ``scan_en``      in   0      400      2,000
+lane pair   ``port_open``    out  -30    760      2,000
+lane pair   ``port_floor``   out  -25    750      2,000
+lane pair   ``vrd_*``        out  -20    730      2,000
+lane pair   ``evt_*``        out  -35    690      2,000
+lane pair   ``bus_out``      out  -20    620      2,000
+lane pair   ``scan_out``     out  -55    610      2,000
+statistics  ``core_rst``     in   105    500      2,000
+statistics  ``evt_*``        in   40     280      2,000
+statistics  ``cnt_req_*``    in   45     490      2,000
+statistics  ``scan_in``      in   0      770      2,280
+statistics  ``scan_en``      in   0      500      2,000
+statistics  ``cnt_rsp_*``    out  -25    750      2,000
+statistics  ``stats_ready``  out  -20    780      2,000
+statistics  ``scan_out``     out  -40    630      2,000
+=========== ================ ==== ====== ======== ================
+
+Between stacked lane pairs the windows chain: a ``bus_out`` bit may change
+from 28 ps to 350 ps after its lane pair's mean clock arrival, and the lane
+pair below takes it from 30 ps to 820 ps, the wide end set by lane pair 0,
+which takes the bus from the north port through the top's delay cells.
+Lane pair 0's ``bus_in`` therefore needs about 50 ps of delay at the fast
+corner, which the top puts at the north port once, while lane pairs 1 to 3
+take the bus from a station register and a buffer with no delay cell on
+the channel. The flat timing check holds every instance to these windows
+at both corners and in both modes.
 
 9.2 Flow-state loop
 -------------------

@@ -236,7 +236,66 @@ timing::
 The table step also failed, as it should, when it was given a folder without
 records.
 
-5. Not checked
+5. Final layouts
+================
+
+The check was run again on the final layouts (run A8 of
+``runs/closure_first.rst``), after the setup margin of the views was raised
+from 2 ps to 5 ps, because on run A6 the slow view stated a setup time at
+``scan_in[17]`` 0.02 ps below flat timing with the driving cell. The least
+margin of view over flat timing for each group, time and corner, the worse
+of the two drive conditions, is given in the following table.
+
+=======  ==============  =====  ======  =========  =========  ==========  ================
+Corner   Group           Time    Ports    Flat ps    View ps   Margin ps  Least at
+=======  ==============  =====  ======  =========  =========  ==========  ================
+fast     axi_in          hold       73     145.28     155.20        9.61  axi_wdata[17]
+fast     axi_in          setup      73     -72.04     -67.09        4.93  axi_wstrb[2]
+fast     axi_out         early      41     234.19     229.18        4.99  axi_rdata[1]
+fast     axi_out         late       41     314.88     319.89        4.97  axi_rdata[11]
+fast     bus_in          hold     1088     112.65     121.88        9.11  bus_in[841]
+fast     bus_in          setup    1088     -31.75     -27.12        4.40  bus_in[51]
+fast     bus_out         early    1088     269.42     264.82        4.47  bus_out[976]
+fast     bus_out         late     1088     364.61     369.88        5.06  bus_out[1032]
+fast     desc_in         hold      816     143.61     153.74        9.86  desc_flow[37]
+fast     desc_in         setup     816     -58.08     -53.58        4.41  desc_arrival[138]
+fast     desc_ready      early       8     242.85     238.33        4.50  desc_ready[1]
+fast     desc_ready      late        8     287.23     292.33        5.09  desc_ready[4]
+fast     scan_in         hold       24     136.99     146.86        8.06  scan_in[15]
+fast     scan_in         setup      24      -5.85      -1.11        4.34  scan_in[19]
+fast     scan_out        early      24     247.68     242.53        4.30  scan_out[18]
+fast     scan_out        late       24     392.93     397.67        4.74  scan_out[15]
+fast     verdict_out     early     560     236.06     231.54        4.43  verdict_release[80]
+fast     verdict_out     late      560     304.18     309.36        5.01  verdict_handle[112]
+fast     verdict_ready   hold        8     133.32     143.27        9.95  verdict_ready[7]
+fast     verdict_ready   setup       8      68.09      75.67        4.47  verdict_ready[1]
+slow     axi_in          hold       73     254.19     264.11        9.32  axi_wdata[17]
+slow     axi_in          setup      73    -100.34     -95.46        4.87  axi_araddr[17]
+slow     axi_out         early      41     444.26     439.25        4.93  axi_rdata[2]
+slow     axi_out         late       41     623.00     628.58        5.52  axi_rdata[18]
+slow     bus_in          hold     1088     168.61     176.67        7.75  bus_in[54]
+slow     bus_in          setup    1088      21.90      26.58        4.02  bus_in[653]
+slow     bus_out         early    1088     481.80     477.64        4.07  bus_out[976]
+slow     bus_out         late     1088     646.21     651.39        5.18  bus_out[254]
+slow     desc_in         hold      816     220.10     229.99        9.30  desc_flow[37]
+slow     desc_in         setup     816     -49.05     -44.96        4.02  desc_arrival[381]
+slow     desc_ready      early       8     438.67     434.47        4.20  desc_ready[7]
+slow     desc_ready      late        8     537.40     542.53        5.13  desc_ready[2]
+slow     scan_in         hold       24     226.79     236.60        7.57  scan_in[15]
+slow     scan_in         setup      24      51.32      55.62        3.91  scan_in[19]
+slow     scan_out        early      24     478.56     473.43        4.15  scan_out[18]
+slow     scan_out        late       24     705.97     711.87        4.92  scan_out[7]
+slow     verdict_out     early     560     422.81     418.28        4.12  verdict_release[310]
+slow     verdict_out     late      560     571.45     576.70        4.99  verdict_release[253]
+slow     verdict_ready   hold        8     226.01     235.97        9.75  verdict_ready[3]
+slow     verdict_ready   setup       8     163.10     173.23        4.06  verdict_ready[2]
+=======  ==============  =====  ======  =========  =========  ==========  ================
+
+.. code-block:: text
+
+   top view check: 0 of the groups' times stated less in the view than flat
+
+6. Not checked
 ==============
 
 - The typical view is written but not compared, because flat timing runs at

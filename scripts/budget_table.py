@@ -149,16 +149,47 @@ def table(before, after):
     return outside
 
 
+def rst_table(before, after):
+    """The per-instance table as a reStructuredText list table, budgets of the second set"""
+    print(".. list-table::")
+    print("   :header-rows: 1")
+    print()
+    head = ["Ports", "Instance", "Window after", "Before: early / late", "Before: setup / hold",
+            "After: early / late", "After: setup / hold"]
+    print("   * - " + "\n     - ".join(head))
+    for (partition, ports), instances in groups(after).items():
+        for instance in instances:
+            key = (instance, ports, "slow", "func")
+            row = after[key]
+            cells = [f"``{ports}``", instance.removeprefix("u_"), f"{text(row['from'], 0)} to {text(row['to'], 0)}"]
+            for rows in (before, after):
+                if key not in rows:
+                    cells += ["-", "-"]
+                    continue
+                late = worst(rows, instance, ports, "late", max, ("func",))
+                early = worst(rows, instance, ports, "early", min)
+                setup = worst(rows, instance, ports, "setup", min, ("func",))
+                hold = worst(rows, instance, ports, "hold", min)
+                cells += [f"{text(early)} / {text(late)}", f"{text(setup)} / {text(hold)}"]
+            print("   * - " + "\n     - ".join(cells))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before", help="folder of the flat port tables")
     parser.add_argument("after", nargs="?", help="folder of the flat port tables after a change")
     parser.add_argument("--derive", action="store_true", help="print the budgets that the first folder gives")
+    parser.add_argument("--rst", action="store_true", help="print the per-instance table as a list table")
     parser.add_argument("--setup-margin", type=float, default=25.0)
     parser.add_argument("--hold-margin", type=float, default=10.0)
     arguments = parser.parse_args()
     before = read_folder(arguments.before)
     after = read_folder(arguments.after) if arguments.after else None
+    if arguments.rst:
+        if not after:
+            sys.exit("budget table: --rst needs two folders")
+        rst_table(before, after)
+        return 0
     if arguments.derive:
         derive(before, arguments.setup_margin, arguments.hold_margin)
         print()
