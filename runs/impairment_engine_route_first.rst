@@ -20,9 +20,9 @@ abstracts, then on their routed views (``TOP_PARTITION_VIEWS = views`` in
 The placed abstracts have ideal clocks inside. Each lane pair's ``clk`` pin
 loads 2.26 pF and states no insertion delay, so the tree builder balanced
 4,341 top registers against pins with a 2.2 ns slew. It built chains of up to
-48 buffers and a latency of 966 to 1,325 ps::
+48 buffers and a latency of 966 to 1,325 ps, with a skew of 360 ps and a
+slew of 2.18 ns at a register::
 
-    [INFO CTS-0901]  Latency 965.6 - 1325.2 ps, skew 359.6 ps, largest slew at a register 2180.7 ps
     timing tree: slow  setup_ps  -912.4 setup_tns_ps -487601.2 hold_ps -1007.5
 
 Timing on these views tells nothing of the top, so only the mechanics of the

@@ -105,7 +105,8 @@ The block's 124,952 placed cells are 6% over the specification's 118,000.
 The top holds 33,159 of them against 13,809 after synthesis. Besides 5,639
 delay cells and 3,708 port buffers, the slew repair at the top's global
 route inserted 8,153 buffers on 7,768 nets that run into or over the
-partitions (``RSZ-9972`` in the route log), 3,024 of them on the bus nets
+partitions (the router's repair of nets whose neighbours' switching it
+judged to need sharper edges), 3,024 of them on the bus nets
 between stacked lane pairs and from the north port to lane pair 0, which a
 lane pair's views allow 305 ps of slew at the pin. These were not reduced in
 this run.
