@@ -32,7 +32,7 @@ alone::
 Every input is timed from a zero minimum delay at the mean clock arrival,
 so all 1,821 port registers missed hold by 30 to 65 ps once the tree was
 built. With buffers alone, repair stopped at its default cap of 20% of the
-cells (RSZ-0508) and left hold at -19.2 ps. Freeing the kit's delay cells
+cells and left hold at -19.2 ps. Freeing the kit's delay cells
 (HB1 to HB4, which the platform bars with all weak cells) and raising the
 cap to 40% closed hold. A buffer on the input ports, which sign-off also
 asks for, then halved the hold cells, as the following table shows. The
