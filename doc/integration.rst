@@ -14,17 +14,43 @@ and M9. The block's ports and registers are specified in the Interface
 specification. These notes give what the chip must provide and what it can
 rely on.
 
-2. Clocks
+2. Pins
+=======
+
+The block's pins are given in the following table, as its LEF abstract
+places them. Every signal pin lies on an edge. The supply pins are the M8
+and M9 straps over the whole block.
+
+=========== ====== ======== =============================================================
+Edge        Layer  Pins     Ports
+=========== ====== ======== =============================================================
+west        M4     1,563    descriptor and verdict ports, AXI4-Lite, ``clk``, ``axi_clk``,
+                            ``rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+north       M5     1,088    ``bus_in``
+south       M5     1,088    ``bus_out``, each bit directly below its ``bus_in`` bit
+over block  M8     87       VDD (43) and VSS (44) straps, 10 um pitch
+over block  M9     22       VDD (11) and VSS (11) straps, in pairs every 20 um
+=========== ====== ======== =============================================================
+
+Each port's descriptor and verdict pins lie beside the lane pair that serves
+it, ports 0 and 1 furthest north. The AXI, clock and reset pins lie at the
+middle of the west edge. The bus pins use M5 at a pitch of 96 nm, so the
+chip's wires to the packet buffer run straight north and south. The
+abstract obstructs M1 to M7 over the whole block.
+
+3. Clocks
 =========
 
-The block takes two clocks, listed in the following table.
+The block takes two clocks, listed in the following table with the
+insertion delay from the pin to the mean of the registers (run A8, clock
+report on the extracted final layout; the typical corner was not measured).
 
-=========== ========== ============ ====================================
-Pin         Function   Shift        Position
-=========== ========== ============ ====================================
-``clk``     1.0 GHz    100 MHz      middle of the west edge
-``axi_clk`` 500 MHz    100 MHz      beside ``clk``
-=========== ========== ============ ====================================
+=========== ========== ========= ============================== ============================
+Pin         Function   Shift     Insertion delay, slow / fast    Registers
+=========== ========== ========= ============================== ============================
+``clk``     1.0 GHz    100 MHz   313.9 / 182.9 ps                top, both partitions
+``axi_clk`` 500 MHz    100 MHz   340.7 / 183.8 ps                AXI slave in the top
+=========== ========== ========= ============================== ============================
 
 ``axi_clk`` must be divided from the core clock by the chip's clock
 generator, which also clocks the AXI master. Every rising edge of
@@ -33,47 +59,60 @@ the block's pins, with a skew of at most 25 ps between the two pins at every
 corner. The block times every path between the two clocks synchronously and
 has no synchronizer on them, so a larger skew or a different phase breaks it.
 Both clocks must run while either reset is asserted. In shift mode both pins
-carry the 100 MHz shift clock.
+carry the 100 MHz shift clock. Inside the block the partitions' registers
+arrive within 10 ps of the mean of the top's ``clk`` registers at both
+corners (-0.1 to +8.4 ps at slow, +1.3 to +7.6 ps at fast), and the
+``axi_clk`` registers 26.8 ps (slow) and 0.9 ps (fast) after the ``clk``
+registers, which the timing of every path between the two clocks includes.
 
-3. Resets
+4. Resets
 =========
 
 ``rst_n`` (core) and ``axi_rst_n`` (AXI) are active low and asynchronous at
-the pins, and each is synchronized inside the block on both edges. Either can
-be asserted alone. Both must be asserted after power-up, with the clocks
-running, for at least the lengths of the following table.
+the pins, and each is synchronized inside the block by a plain two-stage
+synchronizer. The resets are given in the following table. Both must be
+asserted after power-up, with the clocks running.
 
-============= ======================
-Reset         Minimum length
-============= ======================
-``rst_n``     16 ``clk`` cycles
-``axi_rst_n`` 8 ``axi_clk`` cycles
-============= ======================
+============= ====================== ============================================== ==========================================
+Reset         Minimum length         Alone                                          The other domain
+============= ====================== ============================================== ==========================================
+``rst_n``     16 ``clk`` cycles      descriptors in flight are discarded without a  the AXI slave stays closed until the core
+                                     verdict, flow state becomes uninitialized,     is ready again, and answers an accepted
+                                     default seeds are loaded, counters cleared;    request with SLVERR
+                                     the tables are kept
+``axi_rst_n`` 8 ``axi_clk`` cycles   every AXI output is 0, the request in progress the core, its tables and counters are
+                                     is abandoned, the staging register is 0        unaffected
+============= ====================== ============================================== ==========================================
 
 After the core reset ends, the block loads its default seeds and clears its
 counters before the AXI slave opens, within the bound of the Interface
 specification, section 3.2. Until then the AXI ready outputs stay low, so a
-master's first access simply waits. That section also gives what each reset
-does alone.
+master's first access simply waits. With both resets asserted together the
+block starts as after power-up, apart from the tables, which keep their
+contents. No port accepts a transfer while the logic behind it is in reset
+or initializing. The Interface specification, section 3.2, gives every
+state's outcome.
 
-4. Port timing
+5. Port timing
 ==============
 
-The port budgets are given in the following table. An input delay is the
-time after the clock edge by which the chip must present the input, and an
-output delay is the time that the chip's path from the output pin to its
-capturing register may take. Both are counted from the mean clock arrival
-at the block's registers, and the minimum delay of every port is 0.
+The block's port budgets are given in the following table against the
+specification's. An input delay is the time after the clock edge by which
+the chip must present the input, and an output delay is the time that the
+chip's path from the output pin to its capturing register may take. Both
+count from the mean clock arrival at the block's registers. The block takes
+the specification's maxima unchanged, and it assumes a hold (minimum) delay
+of 0 at every port, so the chip need guarantee nothing for hold.
 
-============================ ============ ======== ============ =============
-Interface                    Edge         Clock    Input delay  Output delay
-============================ ============ ======== ============ =============
-descriptor and verdict       west         clk      0.45 ns      0.40 ns
-AXI4-Lite                    west         axi_clk  0.80 ns      0.90 ns
-``bus_in``                   north        clk      0.55 ns
-``bus_out``                  south        clk                   0.50 ns
-scan (``shift`` mode)        west         clk      2.0 ns       2.0 ns
-============================ ============ ======== ============ =============
+============================ ====== ======== ========================= =========================
+Interface                    Edge   Clock    Input delay, spec / block Output delay, spec / block
+============================ ====== ======== ========================= =========================
+descriptor and verdict       west   clk      0.45 / 0.45, min 0        0.40 / 0.40, min 0
+AXI4-Lite                    west   axi_clk  0.80 / 0.80, min 0        0.90 / 0.90, min 0
+``bus_in``                   north  clk      0.55 / 0.55, min 0
+``bus_out``                  south  clk                                0.50 / 0.50, min 0
+scan (``shift`` mode)        west   clk      2.0 / 2.0, min 0          2.0 / 2.0, min 0
+============================ ====== ======== ========================= =========================
 
 The AXI budgets are out of its 2 ns period, and in ``shift`` mode every port
 is held to 2.0 ns in and out of the 10 ns period. Chain 23 is timed against
@@ -81,68 +120,568 @@ is held to 2.0 ns in and out of the 10 ns period. Chain 23 is timed against
 characterized as driven by a BUFx4_ASAP7_75t_R, and every output as loaded
 with 10 fF. The chip must keep its drivers and loads within these.
 
-Each port's descriptor and verdict pins lie beside the lane pair that serves
-it, ports 0 and 1 furthest north. The AXI, clock and reset pins lie at the
-middle of the west edge.
-
-5. Bus pass-through
+6. Bus pass-through
 ===================
 
 ``bus_out`` equals ``bus_in`` four ``clk`` cycles later, exactly. The bus
 has one register stage in each of the four lane pairs and no other flop, and
 these registers have no reset and no enable. The bus therefore runs during
 either reset, and ``bus_out`` is unknown for four cycles after power-up and
-after a scan shift. The bus pins use M5 at a pitch of 96 nm, and each
-``bus_out`` bit lies directly below its ``bus_in`` bit, so the chip's wires
-to the packet buffer run straight north and south.
+after a scan shift. At the north port each bit passes its port buffer and
+about 50 ps of delay cells (fast corner), which hold it to lane pair 0's
+hold budget. Between lane pairs each bit runs from a buffer at one lane
+pair's ``bus_out`` pin to the buffer at the next one's ``bus_in`` pin,
+across the channel, with no cell between.
 
-6. Scan
+7. Partition budgets
+====================
+
+The lane pair carries one constraint and port-budget set, which holds at
+all four instances, and statistics one of its own. Each budget is a window
+of arrivals at the partition's pins, counted from the instance's mean clock
+arrival, and the derivation from flat timing is given in the plan, section
+9.1. The following table gives, for every port group of every instance, the
+window, and the earliest and latest flat arrival and the worst setup and
+hold slack before the rebudget (run F1's layouts with its budgets) and after
+it (run A8), in ps, over the slow and fast corners and both modes. It was
+written by ``scripts/budget_table.py --rst`` from the flat timing tables of
+both runs. Every arrival after the rebudget lies inside its window, and
+``make flat-timing`` fails when one does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Instance
+     - Window after
+     - Before: early / late
+     - Before: setup / hold
+     - After: early / late
+     - After: setup / hold
+   * - ``core_rst``
+     - lane_pair_0
+     - 85 to 620
+     - 141.8 / 409.5
+     - 400.1 / 160.6
+     - 146.3 / 410.0
+     - 482.5 / 144.8
+   * - ``core_rst``
+     - lane_pair_1
+     - 85 to 620
+     - 102.0 / 308.4
+     - 502.9 / 119.5
+     - 107.3 / 324.0
+     - 575.1 / 103.2
+   * - ``core_rst``
+     - lane_pair_2
+     - 85 to 620
+     - 119.3 / 351.1
+     - 461.1 / 144.4
+     - 102.8 / 313.3
+     - 570.8 / 95.3
+   * - ``core_rst``
+     - lane_pair_3
+     - 85 to 620
+     - 164.3 / 448.0
+     - 365.5 / 190.5
+     - 140.8 / 400.3
+     - 482.8 / 134.0
+   * - ``acc_*``
+     - lane_pair_0
+     - 20 to 400
+     - 21.5 / 255.1
+     - 598.8 / 28.8
+     - 33.9 / 264.3
+     - 583.1 / 46.2
+   * - ``acc_*``
+     - lane_pair_1
+     - 20 to 400
+     - 30.6 / 263.2
+     - 575.1 / 32.2
+     - 33.1 / 278.9
+     - 569.8 / 43.2
+   * - ``acc_*``
+     - lane_pair_2
+     - 20 to 400
+     - 28.4 / 334.0
+     - 514.3 / 32.6
+     - 36.5 / 281.1
+     - 565.7 / 48.3
+   * - ``acc_*``
+     - lane_pair_3
+     - 20 to 400
+     - 20.5 / 278.5
+     - 566.3 / 28.4
+     - 29.7 / 282.6
+     - 548.2 / 39.7
+   * - ``hold_*``
+     - lane_pair_0
+     - 25 to 390
+     - 23.7 / 257.6
+     - 583.0 / 39.8
+     - 37.4 / 256.7
+     - 590.0 / 50.0
+   * - ``hold_*``
+     - lane_pair_1
+     - 25 to 390
+     - 33.3 / 262.8
+     - 582.3 / 41.4
+     - 38.7 / 252.2
+     - 588.7 / 52.2
+   * - ``hold_*``
+     - lane_pair_2
+     - 25 to 390
+     - 28.4 / 267.0
+     - 563.2 / 41.8
+     - 39.7 / 279.5
+     - 561.1 / 51.3
+   * - ``hold_*``
+     - lane_pair_3
+     - 25 to 390
+     - 22.7 / 260.6
+     - 573.8 / 38.0
+     - 34.0 / 235.4
+     - 607.1 / 47.4
+   * - ``tw_*``
+     - lane_pair_0
+     - 20 to 480
+     - 20.4 / 339.1
+     - 314.0 / 27.3
+     - 36.7 / 407.8
+     - 276.1 / 48.4
+   * - ``tw_*``
+     - lane_pair_1
+     - 20 to 480
+     - 29.3 / 189.0
+     - 469.2 / 36.4
+     - 34.6 / 191.6
+     - 492.1 / 46.4
+   * - ``tw_*``
+     - lane_pair_2
+     - 20 to 480
+     - 25.3 / 215.8
+     - 445.6 / 32.3
+     - 33.6 / 248.5
+     - 422.7 / 45.3
+   * - ``tw_*``
+     - lane_pair_3
+     - 20 to 480
+     - 22.7 / 296.6
+     - 362.7 / 31.9
+     - 34.6 / 329.3
+     - 348.4 / 50.7
+   * - ``port_open*``
+     - lane_pair_0
+     - 38 to 210
+     - 49.7 / 185.0
+     - 684.7 / 59.2
+     - 45.6 / 167.3
+     - 737.4 / 47.1
+   * - ``port_open*``
+     - lane_pair_1
+     - 38 to 210
+     - 46.4 / 184.3
+     - 634.9 / 56.6
+     - 46.2 / 168.2
+     - 725.7 / 46.5
+   * - ``port_open*``
+     - lane_pair_2
+     - 38 to 210
+     - 50.9 / 193.7
+     - 684.1 / 58.5
+     - 45.6 / 170.7
+     - 698.7 / 47.7
+   * - ``port_open*``
+     - lane_pair_3
+     - 38 to 210
+     - 48.8 / 187.0
+     - 624.0 / 76.5
+     - 45.6 / 172.1
+     - 718.6 / 53.2
+   * - ``port_floor*``
+     - lane_pair_0
+     - 33 to 220
+     - 30.3 / 152.9
+     - 706.5 / 39.8
+     - 40.5 / 190.6
+     - 741.3 / 28.4
+   * - ``port_floor*``
+     - lane_pair_1
+     - 33 to 220
+     - 32.1 / 149.4
+     - 646.3 / 45.0
+     - 43.7 / 192.4
+     - 728.2 / 32.6
+   * - ``port_floor*``
+     - lane_pair_2
+     - 33 to 220
+     - 29.6 / 151.0
+     - 675.7 / 42.8
+     - 43.6 / 191.1
+     - 697.6 / 42.5
+   * - ``port_floor*``
+     - lane_pair_3
+     - 33 to 220
+     - 28.7 / 151.6
+     - 703.3 / 39.7
+     - 41.0 / 195.0
+     - 725.7 / 33.5
+   * - ``vrd_*``
+     - lane_pair_0
+     - 28 to 240
+     - 30.2 / 143.0
+     - 415.7 / 41.2
+     - 38.7 / 175.6
+     - 466.8 / 41.7
+   * - ``vrd_*``
+     - lane_pair_1
+     - 28 to 240
+     - 27.6 / 151.8
+     - 370.3 / 50.7
+     - 39.3 / 177.5
+     - 495.8 / 40.8
+   * - ``vrd_*``
+     - lane_pair_2
+     - 28 to 240
+     - 26.7 / 149.8
+     - 392.5 / 43.6
+     - 40.0 / 176.5
+     - 455.9 / 42.1
+   * - ``vrd_*``
+     - lane_pair_3
+     - 28 to 240
+     - 28.8 / 143.6
+     - 400.0 / 41.5
+     - 37.8 / 174.0
+     - 415.1 / 46.8
+   * - ``evt_*``
+     - lane_pair_0
+     - 43 to 280
+     - 36.7 / 176.6
+     - 436.7 / 71.6
+     - 55.7 / 194.2
+     - 550.7 / 46.9
+   * - ``evt_*``
+     - lane_pair_1
+     - 43 to 280
+     - 36.8 / 176.4
+     - 494.6 / 37.8
+     - 52.4 / 194.4
+     - 657.7 / 39.5
+   * - ``evt_*``
+     - lane_pair_2
+     - 43 to 280
+     - 36.8 / 176.2
+     - 444.3 / 54.7
+     - 52.3 / 194.4
+     - 606.4 / 50.3
+   * - ``evt_*``
+     - lane_pair_3
+     - 43 to 280
+     - 36.6 / 176.6
+     - 478.7 / 63.7
+     - 51.9 / 194.0
+     - 473.5 / 50.3
+   * - ``bus_in*``
+     - lane_pair_0
+     - 30 to 820
+     - 7.8 / 741.3
+     - 97.8 / 22.8
+     - 55.1 / 774.2
+     - 62.8 / 47.1
+   * - ``bus_in*``
+     - lane_pair_1
+     - 30 to 820
+     - 32.4 / 341.7
+     - 491.1 / 50.8
+     - 60.0 / 283.8
+     - 584.3 / 68.1
+   * - ``bus_in*``
+     - lane_pair_2
+     - 30 to 820
+     - 28.7 / 353.7
+     - 477.4 / 42.1
+     - 57.6 / 285.6
+     - 573.3 / 60.1
+   * - ``bus_in*``
+     - lane_pair_3
+     - 30 to 820
+     - 21.8 / 359.1
+     - 470.5 / 39.8
+     - 53.4 / 281.9
+     - 586.3 / 61.1
+   * - ``bus_out*``
+     - lane_pair_0
+     - 28 to 350
+     - 25.4 / 229.4
+     - 491.1 / 50.8
+     - 58.2 / 286.0
+     - 584.3 / 68.1
+   * - ``bus_out*``
+     - lane_pair_1
+     - 28 to 350
+     - 26.0 / 229.3
+     - 477.4 / 42.1
+     - 58.4 / 286.3
+     - 573.3 / 60.1
+   * - ``bus_out*``
+     - lane_pair_2
+     - 28 to 350
+     - 25.8 / 229.1
+     - 470.5 / 39.8
+     - 58.3 / 286.2
+     - 586.3 / 61.1
+   * - ``bus_out*``
+     - lane_pair_3
+     - 28 to 350
+     - 23.7 / 232.7
+     - 136.0 / 53.9
+     - 56.5 / 294.5
+     - 141.0 / 88.7
+   * - ``scan_in*``
+     - lane_pair_0
+     - 0 to 790
+     - 43.5 / 677.3
+     - 89.9 / 71.6
+     - 61.1 / 734.2
+     - 83.4 / 80.2
+   * - ``scan_in*``
+     - lane_pair_1
+     - 0 to 790
+     - 19.1 / 617.6
+     - 166.3 / 55.6
+     - 14.0 / 619.5
+     - 196.8 / 35.6
+   * - ``scan_in*``
+     - lane_pair_2
+     - 0 to 790
+     - 15.3 / 632.1
+     - 133.1 / 42.0
+     - 15.9 / 589.8
+     - 216.4 / 35.6
+   * - ``scan_in*``
+     - lane_pair_3
+     - 0 to 790
+     - 40.1 / 726.1
+     - 38.6 / 65.8
+     - 52.1 / 738.6
+     - 84.7 / 73.8
+   * - ``scan_en``
+     - lane_pair_0
+     - - to -
+     - - / -
+     - - / -
+     - - / -
+     - - / -
+   * - ``scan_en``
+     - lane_pair_1
+     - - to -
+     - - / -
+     - - / -
+     - - / -
+     - - / -
+   * - ``scan_en``
+     - lane_pair_2
+     - - to -
+     - - / -
+     - - / -
+     - - / -
+     - - / -
+   * - ``scan_en``
+     - lane_pair_3
+     - - to -
+     - - / -
+     - - / -
+     - - / -
+     - - / -
+   * - ``scan_out*``
+     - lane_pair_0
+     - 63 to 360
+     - 52.1 / 237.4
+     - 137.3 / 125.8
+     - 88.2 / 321.6
+     - 98.3 / 143.2
+   * - ``scan_out*``
+     - lane_pair_1
+     - 63 to 360
+     - 51.1 / 240.6
+     - 138.9 / 112.9
+     - 89.1 / 319.2
+     - 88.6 / 137.5
+   * - ``scan_out*``
+     - lane_pair_2
+     - 63 to 360
+     - 53.9 / 241.0
+     - 140.1 / 103.8
+     - 89.5 / 321.2
+     - 109.0 / 127.2
+   * - ``scan_out*``
+     - lane_pair_3
+     - 63 to 360
+     - 52.4 / 237.8
+     - 120.1 / 127.2
+     - 89.6 / 318.3
+     - 81.2 / 150.0
+   * - ``core_rst``
+     - statistics
+     - 105 to 500
+     - 118.5 / 356.0
+     - 461.7 / 142.5
+     - 137.0 / 393.1
+     - 474.7 / 145.4
+   * - ``evt_*``
+     - statistics
+     - 40 to 280
+     - 29.3 / 282.0
+     - 436.7 / 37.8
+     - 48.9 / 199.7
+     - 473.5 / 39.5
+   * - ``cnt_req_*``
+     - statistics
+     - 45 to 490
+     - 61.0 / 356.3
+     - 451.2 / 72.1
+     - 62.6 / 343.5
+     - 527.6 / 64.0
+   * - ``cnt_rsp_*``
+     - statistics
+     - 33 to 220
+     - 28.7 / 178.3
+     - 268.4 / 108.2
+     - 52.3 / 210.2
+     - 305.9 / 94.7
+   * - ``stats_ready``
+     - statistics
+     - 28 to 190
+     - 34.0 / 143.3
+     - 573.9 / 109.1
+     - 44.5 / 158.0
+     - 518.3 / 125.0
+   * - ``scan_in*``
+     - statistics
+     - 0 to 770
+     - 34.5 / 655.9
+     - 89.1 / 79.0
+     - 51.3 / 669.7
+     - 137.0 / 79.0
+   * - ``scan_en``
+     - statistics
+     - - to -
+     - - / -
+     - - / -
+     - - / -
+     - - / -
+   * - ``scan_out*``
+     - statistics
+     - 48 to 340
+     - 43.7 / 257.6
+     - 144.1 / 136.7
+     - 81.9 / 288.9
+     - 91.5 / 148.2
+
+The full tables, with the worst setup path through each group at every
+corner and mode, are in ``runs/impairment_engine_flat_timing_fourth.txt``.
+
+8. Scan
 =======
 
 The block has 24 scan chains, from ``scan_in[n]`` to ``scan_out[n]``, which
-shift while ``scan_en`` is 1. Chains 0 to 22 are clocked by ``clk`` and chain
-23 by ``axi_clk`` alone. The four flops of the two reset synchronizers are
-not on any chain. ``scan_en`` opens every clock gate. The longest chain holds
-1,447 flops (chain 22, in the top), so a full load at 100 MHz takes about
-14.5 us.
+shift while ``scan_en`` is 1. ``scan_en`` opens every clock gate and has a
+buffer tree at each level. The chains are given in the following table.
 
-7. Power
+=========== ============================= ============ ================
+Chains      Level                         Clock        Flops per chain
+=========== ============================= ============ ================
+0 to 15     lane pair k, chains 4k to     ``clk``      1,347 to 1,348
+            4k+3
+16 to 19    statistics                    ``clk``      719
+20 to 22    top                           ``clk``      1,446 to 1,447
+23          top, the AXI slave alone      ``axi_clk``  411
+=========== ============================= ============ ================
+
+The four flops of the two reset synchronizers are on no chain. The longest
+chain holds 1,447 flops, so a full load at 100 MHz takes about 14.5 us.
+Shift mode times every chain at 100 MHz with 2.0 ns in and out at the ports.
+
+9. Power
 ========
 
-The block's supply pins are its M9 straps, in VDD and VSS pairs every 20 um
-across the block, one pair over the middle of the lane-pair column. The
-chip's bumps must feed every pair. The static IR drop inside the block is
-held within 3% per rail (top 2%, each partition 1%), counted with every M9
-strap as a feed point, so the drop from the bumps along M9 comes on top and
-is the chip's to add.
+The block's supply pins are its M8 and M9 straps (section 2), and the
+chip's bumps must feed every M9 pair. The power of each level on the
+testbench's workload run (typical corner, activity from the RTL simulation
+without cell delays, so glitch power is left out) and its static IR drop,
+both by the sign-off command, are given in the following table (run G1).
+The memories count with the specification's 3 mW per 256x128 and 1.5 mW
+per smaller macro, so these figures are estimates. The drop of each level
+is taken with its own supply pins as ideal feeds: the partitions' M6 pins,
+and the top's M9 straps.
 
-8. Hand-off views
-=================
+=============== ========== ============ ========================= ============
+Level           Instances  Power each   IR drop, VDD / VSS        Share
+=============== ========== ============ ========================= ============
+lane pair       4          41.6 mW      0.75% / 0.39%             1%
+statistics      1          51.1 mW      0.50% / 0.50%             1%
+top             1          230.2 mW     1.08% / 0.95%             2%
+=============== ========== ============ ========================= ============
 
-``make handoff`` builds the partitions' hand-off views listed in the
-following table from their routed layouts, and ``make route-impairment_engine``
-the block's GDS, DEF, netlist and SPEF. The timing views are written one
-corner a session from an SDC without a driving cell, and the clock tree path
-of ``clk`` states the partition's mean register latency.
+The top's 230.2 mW counts each partition with the power of its own run,
+and 217.5 mW of it is the memories' specified power. The top's drop is
+worst over lane pairs 0 and 1, whose current it carries from M9 through M8
+and M7. The drops of the top and of the worst partition add to 1.83% on VDD
+and 1.45% on VSS, within the 3% per rail of the specification, which the
+IR split check holds. The drop along M9 from the chip's bumps to the
+block's straps comes on top and is the chip's to keep within the rest.
 
-============ ============================================ ====================
-View         Content                                      Levels
-============ ============================================ ====================
-GDS          layout with the cells merged (the kit's      both partitions, top
-             memories have no layout)
-LEF          abstract with pins, obstructions on M1 to    both partitions
-             M6 and supply pins on M6
-Liberty      timing model at the slow, typical and fast   both partitions
-             corners
-netlist      Verilog gate-level netlist with the scan     both partitions, top
-             chains stitched
-SPEF         parasitics of the final layout, a file each  both partitions, top
-             corner for the partitions
-SDC          clocks, port budgets and the func mode       both partitions
-============ ============================================ ====================
+10. Hand-off views
+==================
 
-9. Software notes
-=================
+``make handoff`` builds the hand-off views listed in the following table
+from the routed layouts, a router session for each corner. Every timing
+view rests on the memories' typical-only models, so its figures are
+estimates. The timing views are written from the SDC without its driving
+cell and with the extracted SPEF read back, and the clock tree path of
+``clk`` states the level's mean register latency.
+
+============ ============================================ ====================== ==========================
+View         Content                                      Levels                 Corners and modes
+============ ============================================ ====================== ==========================
+GDS          layout with the cells and partitions merged  top, both partitions   one
+             (the kit's memories have no layout)
+LEF          abstract: pins by edge, obstructions (M1 to  top, both partitions   one
+             M7 at the top, M1 to M6 in the partitions),
+             supply pins (M8 and M9 at the top, M6 in
+             the partitions)
+Liberty      timing model                                 top, both partitions   slow, typical, fast; func
+netlist      gate-level Verilog with the scan chains      top, both partitions   one
+SPEF         parasitics of the final layout               top, both partitions   slow, typical, fast
+SDC          clocks, port budgets, case analysis          top, both partitions   func and shift at the top,
+                                                                                 func for the partitions
+============ ============================================ ====================== ==========================
+
+The top's timing model leaves the 5% derates off its clock-to-output arcs,
+so its views scale those arcs by the derates and add 5 ps to each
+clock-to-output arc, 5 ps to each setup arc and 10 ps to each hold arc. A
+cell made from the view must therefore take no further derate.
+``make top-view-check`` times every port of the top through its slow and
+fast views and flat through the routed block, and fails where a view states
+less than flat timing (``runs/impairment_engine_views_first.rst``).
+
+11. What was checked
+====================
+
+The sign-off command ran whole on each level, and the project's own checks
+ran on the routed layouts: scan shift through all 24 chains, the four-state
+reset simulation, flat timing with every partition instance held to its
+budgets, the clock report, the top's views against flat timing, and the
+SLVT share, utilization, channel widths and IR split. The typical corner
+was timed only in the views. The memories' timing and power are the kit's
+typical-only models with the specification's power figures, so every
+timing and power figure through them is an estimate. The block's GDS holds
+the memories as empty cells, and the LVS of the command traces metal to the
+cells' pins without extracting devices.
+
+12. Software notes
+==================
 
 The block is brought up in the following order:
 
