@@ -61,8 +61,11 @@ SIGNOFF_STEPS   := handoff route-impairment_engine \
                    reset-x+reset-x-netlist+flat-timing+clock-report+top-view-check \
                    slvt-share+utilization+channel-widths+ir-split
 
+# SIGNOFF_RELEASE=1 runs each level against the release bars, with nothing
+# left open
+SIGNOFF_RELEASE ?=
 $(foreach level,$(LEVELS),$(eval signoff-$(level): ; \
-    signoff run signoff/$(level).toml -j $$(SIGNOFF_THREADS) --out build/signoff/$(level)))
+    signoff run signoff/$(level).toml $$(if $$(SIGNOFF_RELEASE),--release) -j $$(SIGNOFF_THREADS) --out build/signoff/$(level)))
 
 # The simulations take the routed netlists
 signoff:
