@@ -42,15 +42,17 @@ abstract obstructs M1 to M7 over the whole block.
 =========
 
 The block takes two clocks, listed in the following table with the
-insertion delay from the pin to the mean of the registers (run A8, clock
-report on the extracted final layout; the typical corner was not measured).
+insertion delay from the pin to the mean of the registers, at slow and
+fast by the clock report on the extracted final layout (run A8), and at
+typical for ``clk`` by the top's typical timing view (run F2). The typical
+corner of ``axi_clk`` was not measured.
 
-=========== ========== ========= ============================== ============================
-Pin         Function   Shift     Insertion delay, slow / fast    Registers
-=========== ========== ========= ============================== ============================
-``clk``     1.0 GHz    100 MHz   313.9 / 182.9 ps                top, both partitions
-``axi_clk`` 500 MHz    100 MHz   340.7 / 183.8 ps                AXI slave in the top
-=========== ========== ========= ============================== ============================
+=========== ========== ========= ==================================== ======================
+Pin         Function   Shift     Insertion delay, slow / typ. / fast   Registers
+=========== ========== ========= ==================================== ======================
+``clk``     1.0 GHz    100 MHz   313.9 / 230.6 / 182.9 ps             top, both partitions
+``axi_clk`` 500 MHz    100 MHz   340.7 / - / 183.8 ps                 AXI slave in the top
+=========== ========== ========= ==================================== ======================
 
 ``axi_clk`` must be divided from the core clock by the chip's clock
 generator, which also clocks the AXI master. Every rising edge of

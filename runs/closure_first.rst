@@ -33,14 +33,10 @@ pin, ``evt_*`` by inverters up to 75 um away. The view therefore stated
 The router's repair at the top then found 8,349 nets into or over the
 partitions whose edges it judged too slow for the switching of their
 neighbours, and put 8,153 buffers on 7,768 of them, 3,772 of those on the
-bus between stacked lane pairs.
-
-.. code-block:: text
-
-   [WARNING RSZ-9973] Switching neighbours could put 759 input(s) of blocks over their
-   limit of slew: u_lane_pair_3/bus_in[997] has 275.332, where repairs aim under 166.400.
-   [INFO RSZ-9972] Found 8349 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] Inserted 8153 buffers in 7768 nets.
+bus between stacked lane pairs. It named 759 partition inputs whose edge
+its neighbours could push over the limit, the worst 275 ps at
+``u_lane_pair_3/bus_in[997]`` against an aim of 166 ps. The router's own
+lines are quoted in ``tools/README.rst``, section 7.
 
 1.2 Fix
 -------
@@ -90,7 +86,14 @@ buffers in the west strip, where up to 440 um long nets to the four lane
 pairs run side by side; the router's repair still judged 3,924 nets into or
 over the partitions to need sharper edges (8,349 in F1).
 
-Each lane pair has 967 delay cells behind ``bus_in`` (1,126 in F1). Its
+Between stacked lane pairs one station register launches and the same
+register of the next instance captures, under one internal tree, so the
+skew is the top's between their clock pins, a few ps. Flat timing puts 60.1
+to 68.1 ps of hold slack on those paths (run A8) with no cell on the
+channel, and that slack includes the delay cells that each lane pair keeps
+behind its ``bus_in`` pins for its own budget, so part of them is more
+than the bus between instances needs. Each lane pair has 967 delay cells
+behind ``bus_in`` (1,126 in F1). Its
 tree clocks the station's registers up to 20 ps after the mean, and the
 wide ``bus_in`` window (section 2.2) pulls them towards the north pins,
 while the budget lets a bit arrive 30 ps after the mean and repair keeps
@@ -230,7 +233,31 @@ B1          -3.2 to +7.5           -0.7 to +3.4
 A8          -0.1 to +8.4           +1.3 to +7.6
 =========== ====================== ======================
 
-4. Not checked
+4. Run figures
+==============
+
+The flow's own timing at the end of each run (final stage, on its
+extraction of the routed layout) is given in the following table, setup at
+the slow corner and hold at the fast corner, in ps, for the levels that the
+run rebuilt. The sign-off figures of the final layouts are those of run G1
+in the table of runs.
+
+====== ============ ============ ============ ========================================
+Run    Lane pair    Statistics   Top          Change
+====== ============ ============ ============ ========================================
+B1     +51.7 / 10.0 +35.0 / 10.0 +9.6 / 8.0   port buffers at the pins, top clock
+                                              balance, old budgets
+A1     +27.2 / 9.3  +42.4 / 10.1 +14.6 / 7.2  budgets R1, lane pair 0 padded
+A2     +18.5 / 9.6  +15.1 / 10.2 +57.1 / 15.5 budgets R1 with A1's misses
+A3     +0.4 / 9.5   +3.7 / 11.9  +16.5 / 16.6 budgets R2, no buffer at ``bus_in``
+A4                               +24.4 / 11.5 top pads every input it drives
+A5     +9.7 / 8.4                +33.0 / 9.2  buffer at ``bus_in`` again
+A6                               +37.6 / 8.7  top padding margin 10 ps
+A7                               +37.6 / 8.7  padding again on extracted routes
+A8     +9.3 / 8.9   +4.9 / 11.9  +18.8 / 13.4 slew repair after hold repair
+====== ============ ============ ============ ========================================
+
+5. Not checked
 ==============
 
 The budgets hold on these layouts; a later top layout can move the top's

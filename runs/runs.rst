@@ -240,6 +240,39 @@ they are estimates. n/a marks a figure that the stage does not give.
      - 0
      - 4110
      - 33,159
+   * - G1
+     - 7ff3119
+     - lane_pair
+     - A8's layout, whole sign-off PASS with --record
+     - +7.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3512
+     - 22,854
+   * - G1
+     - 7ff3119
+     - statistics
+     - A8's layout, whole sign-off PASS with --record
+     - +25.7
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 1993
+     - 13,557
+   * - G1
+     - 7ff3119
+     - impairment_engine
+     - A8's layout, whole sign-off PASS with --record
+     - +22.1
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 3613
+     - 27,694
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept
@@ -281,9 +314,20 @@ Record                                Decision
                                       insertion delay against the partitions' own
 ``mutants_third.rst``                 the fourteen survivors' premises as testbench
                                       assertions and SBY proofs
+``closure_first.rst``                 runs B1 and A1 to A8: buffers at every partition
+                                      pin in place of the top's repair, the rebudget from
+                                      flat timing, and the top's clock balance
+``impairment_engine_views_first.rst`` the top's hand-off views, and their timing against
+                                      flat timing at every port
+``signoff_make_second.txt``           ``make signoff`` of release 1.0 from a clean
+                                      checkout, against the release bars
 ===================================== ======================================================
 
 Each routed level also has the excerpts of its sign-off reports
 (``NAME_signoff_first.txt``, ``NAME_signoff_third.txt``), and the top has
-the flat timing tables (``impairment_engine_flat_timing_first.txt`` and
-``impairment_engine_flat_timing_third.txt``).
+the flat timing tables (``impairment_engine_flat_timing_first.txt``,
+``impairment_engine_flat_timing_third.txt`` and, for the final layouts with
+every instance's budgets before and after the rebudget,
+``impairment_engine_flat_timing_fourth.txt``). The layout runs B1 and A1 to
+A8 were made from the working tree between commits f5c9485 and 7ff3119, and
+their figures are in ``closure_first.rst``.
