@@ -273,6 +273,39 @@ they are estimates. n/a marks a figure that the stage does not give.
      - 0
      - 3613
      - 27,694
+   * - F2
+     - fd9200f
+     - lane_pair
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout, whole sign-off PASS against the release bars
+     - +7.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3512
+     - 22,854
+   * - F2
+     - fd9200f
+     - statistics
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout, whole sign-off PASS against the release bars
+     - +25.7
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 1993
+     - 13,557
+   * - F2
+     - fd9200f
+     - impairment_engine
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout, whole sign-off PASS against the release bars
+     - +22.1
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 3613
+     - 27,694
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept
