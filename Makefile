@@ -35,12 +35,13 @@ early-$(1): synth-$(1)
 	signoff run signoff/$(1).toml --early $$(or $$(EARLY_DATABASE_$(1)),build/$(1)/synth/$(1).v) --out build/signoff_early/$(1)
 
 bench-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench --out build/signoff_only/$(1)
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage --out build/signoff_only/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 early: $(addprefix early-,$(LEVELS))
 
-# Design and testbench at every level
+# Design, testbench and coverage at every level, coverage since the RTL
+# freeze
 bench: $(addprefix bench-,$(LEVELS))
 
 # The top level's draw covers the RTL of every level
@@ -93,7 +94,7 @@ ci:
 help:
 	@echo "synth-LEVEL            synthesis of lane_pair, statistics or impairment_engine (synth: all)"
 	@echo "early-LEVEL            sign-off's early run on the level's placed DEF or netlist (early: all)"
-	@echo "bench-LEVEL            sign-off's lock, design and bench checks (bench: all)"
+	@echo "bench-LEVEL            sign-off's lock, design, bench and coverage checks (bench: all)"
 	@echo "mutants                sign-off's mutants at the top level"
 	@echo "equivalence-lane_pair  the lane pair's netlist proved equal to its RTL"
 	@echo "signoff                every level to GDS, sign-off of each level and the own checks"
