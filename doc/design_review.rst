@@ -156,3 +156,77 @@ areas against the 2:1 outline, macro fit and pin edges, the bus's pin count
 and M5 demand (about 40% of M5 in a lane pair, high but not shown to fail),
 IR drop against the top's 2% share, and scan chain lengths. No fault was
 shown in them.
+
+3. Review of the rebudget
+=========================
+
+The rebudget of the partitions' ports, the buffers at every partition pin
+and the balance of the top's clock tree (the plan, sections 8.4, 8.6 and
+9.1) were read by a reader who had no part in them, with the requirements
+and the plan alone. The findings are listed in the following table. The
+budget windows were derived from arrivals, not chained from one partition
+to the next, and release 1.0 keeps them as they are: flat timing of the
+assembled block holds every instance to its windows and shows the real
+margins, and a change of the windows now would need every level laid out
+and signed off again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - DR-13
+     - high
+     - ``bus_out`` is constrained to change no earlier than 28 ps after its
+       lane pair's mean clock, while the lane pair below counts on 30 ps.
+       With the two instances' registers 10 ps either side of the top's mean,
+       which section 8.6 allows, a bit can arrive at 8.5 ps, 21.5 ps under
+       the budget, with no cell on the channel.
+     - None in release 1.0. The windows hold by measurement, not by the
+       budgets alone. The fix is a chaining rule that leaves the clock
+       offset between instances between an output's window and the next
+       input's, which costs delay cells either inside every lane pair or at
+       its ``bus_out`` paths.
+     - Flat timing: the earliest ``bus_out`` arrival is 56.5 ps, the earliest
+       ``bus_in`` arrival at lane pairs 1 to 3 is 53.4 ps, and the hold slack
+       between stacked instances 60.1 to 68.1 ps (run F2).
+   * - DR-14
+     - medium
+     - The lane pair's ``evt_*`` window [43, 280] ps meets statistics'
+       [40, 280] ps with no room for the channel wire or for clock offset
+       between the two partitions (up to 20 ps by section 8.6).
+     - None in release 1.0, as DR-13; the chaining rule would give statistics
+       ``evt_*`` a minimum of 20 ps and a maximum of 310 ps.
+     - Flat timing: latest arrival at statistics 199.7 ps, earliest 48.9 ps,
+       setup slack 473.5 ps and hold slack 39.5 ps (run F2).
+   * - DR-15
+     - medium
+     - Section 9.1 read as if lane pair 0's ``bus_in`` maximum of 820 ps came
+       from a flat run before the north port's delay cells, which then add
+       their slow-corner delay on top of it.
+     - The plan states that the maximum was taken from a flat run with the
+       north port's delay in place (763.7 ps plus 50 ps).
+     - Flat timing: lane pair 0's latest ``bus_in`` arrival is 774.2 ps
+       against 820 ps (run F2).
+   * - DR-16
+     - low
+     - In shift the ``bus_out`` and ``evt_*`` windows end at 7,970 ps, while
+       the inputs that they feed allow 2,270 ps and 2,000 ps.
+     - None in release 1.0, as DR-13; the shift output delays would follow
+       the consumers' maxima.
+     - Flat timing in shift: the latest arrivals lie under 400 ps, and shift
+       setup slack is over 940 ps.
+   * - DR-17
+     - low
+     - Section 8.4 put a buffer at every input pin, ``clk`` included, while
+       section 8.6 sizes the buffer at each partition's clock pin per
+       instance, which one layout of the lane pair cannot do.
+     - The plan states that ``clk`` has no port buffer and that the sized
+       buffer stands in the top's tree in front of each partition's pin.
+     - The clock report: partitions -0.1 to +8.4 ps (slow) and +1.3 to
+       +7.6 ps (fast) from the top's mean (run F2).
+

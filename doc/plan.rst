@@ -395,8 +395,8 @@ Bus pins on the north and south edges have equal x positions, so the channel
 wires between stacked lane pairs are straight, and the top's bus pins lie
 directly above lane pair 0 and below lane pair 3.
 
-Every input pin of a partition meets a buffer placed at the pin (BUFx2)
-and every output leaves from one (BUFx4), so that the wire behind a pin
+Every input pin of a partition but ``clk`` meets a buffer placed at the
+pin (BUFx2) and every output leaves from one (BUFx4), so that the wire behind a pin
 stays inside the partition, where its delay is timed, and the timing views
 state one cell's load and a sharp edge at the boundary. A stacked lane
 pair's ``bus_in`` bit is thus driven from the buffer at the facing
@@ -444,10 +444,10 @@ The ``clk`` pin sits at the middle of the west edge. The top's tree runs
 along the west strip, reaches each lane pair's west clock pin directly and
 statistics through the channel between lane pairs 1 and 2, and is balanced
 against each partition's insertion delay as its timing views give it. The
-tree is built with a skew limit of 10 ps, and each partition's clock pin has
-a buffer of its own, which is sized on the extracted routes so that the
-partition's registers arrive within 10 ps of the mean of the top's at both
-corners. Within
+tree is built with a skew limit of 10 ps, and in front of each partition's
+clock pin the top's tree has a buffer of its own, which is sized on the
+extracted routes so that the partition's registers arrive within 10 ps of
+the mean of the top's at both corners. Within
 a partition the macro clock pins join the register tree. The ``axi_clk`` pin
 sits beside ``clk`` and drives only the AXI slave in the west strip. Its tree
 is balanced against the top's ``clk`` registers that exchange data with it.
@@ -487,7 +487,8 @@ fast corners and in both modes, by the following rules:
   top, or the flat shift arrival with the same margin where the top's ports
   feed the pin.
 * ``bus_in`` takes its minimum from lane pairs 1 to 3, which take the bus
-  from the lane pair above. The top delays lane pair 0's bits at the north
+  from the lane pair above, and its maximum from lane pair 0 in a flat run
+  with the north port's delay cells in place (763.7 ps plus 50 ps). The top delays lane pair 0's bits at the north
   port, and every other input that it drives, until each meets its
   partition's minimum.
 * Scan inputs keep the top ports' hold budget of 0, and ``scan_en``, which

@@ -99,3 +99,8 @@ The following were not checked, or were checked only in part:
   one property is checked only to a bound of 110 cycles in its job.
 * The static IR drop counts every M9 strap as a feed point, so the drop
   from the chip's bumps along M9 is the chip's to add.
+* The budget windows of facing partition pins were derived from flat
+  arrivals and not chained with room for the clock offset between
+  instances (Design review, DR-13 to DR-16), so the margins between
+  partitions are those that flat timing measures, not ones that the
+  budgets alone guarantee.

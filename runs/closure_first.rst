@@ -185,7 +185,7 @@ statistics  cnt_req_*      in   45     490      45     490    2,000
 statistics  scan_in        in   0      770      0      770    2,280
 statistics  scan_en        in   0      500      0      500    2,000
 statistics  cnt_rsp_*      out  -25    750      33     220    2,000
-statistics  stats_ready    out  -20    780      28     200    2,000
+statistics  stats_ready    out  -20    780      28     190    2,000
 statistics  scan_out       out  -40    630      48     340    2,000
 =========== ============== ==== ====== ======== ====== ====== ================
 
