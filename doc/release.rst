@@ -77,8 +77,9 @@ channel widths                  top              6.48 um (limit 12 um)          
 continuous integration          every level      10 passed, 0 failed                          CI
 =============================== ================ ============================================ ======
 
-The record of run F2 is ``runs/signoff_make_second.txt``, and CI ran on a
-clean clone of the same commit with an empty HOME.
+The record of run F2 is ``runs/signoff_make_second.txt``. CI ran on a
+clean clone of commit bdb4826, which adds the coverage check to CI and
+changes no design or flow file, with an empty HOME, in 512 s.
 
 4. Not checked
 ==============
