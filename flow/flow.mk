@@ -339,4 +339,39 @@ flat-record:
 	       cat $(FLAT_OUT)/ports_$${corner}_$${mode}.txt; echo; done; done; } > $(FLAT_RECORD)
 	@echo "flat timing record: $(FLAT_RECORD)"
 
-.PHONY: flat-timing flat-record
+# -----------------------------------------------------------------------------
+# Delay cells by the hold path that they protect
+# -----------------------------------------------------------------------------
+# Each partition's delay cells against its own constraints, and the top's in
+# flat timing, at both corners and in both modes, then one table by level
+# and class. The flat sessions run side by side on two cores each.
+DELAY_OUT     := build/delay_cells
+DELAY_FLAT_CPUS := fast_func=0-1 fast_shift=2-3 slow_func=4-5 slow_shift=6-7
+
+delay-cells: $(TOP_FINAL_DIR)/impairment_engine.def $(TOP_VIEW_FILES)
+	@rm -rf $(DELAY_OUT) && mkdir -p $(DELAY_OUT)/flat
+	@failed=0; for level in $(PARTITION_LEVELS); do for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	    DELAY_LEVEL=$$level DELAY_VIEWS=build/$$level/views DELAY_CORNER=$$corner DELAY_MODE=$$mode \
+	    DELAY_OUT=$(DELAY_OUT)/$${level}_$${corner}_$${mode}.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
+	    taskset -c $(LAYOUT_CPUS_impairment_engine) $(STA) -no_init -no_splash -threads $(LAYOUT_THREADS) \
+	        -exit scripts/delay_cells.tcl > $(DELAY_OUT)/$${level}_$${corner}_$${mode}.log 2>&1 \
+	        || { tail -n 3 $(DELAY_OUT)/$${level}_$${corner}_$${mode}.log; failed=1; }; \
+	done; done; done; \
+	for pair in $(DELAY_FLAT_CPUS); do \
+	    session=$${pair%%=*}; corner=$${session%%_*}; mode=$${session#*_}; \
+	    ( PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(DELAY_OUT)/flat \
+	      FLAT_DELAY_CELLS=$(DELAY_OUT) FLAT_TOP_NETLIST=$(TOP_FINAL_DIR)/impairment_engine.v \
+	      FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITIONS="$(FLAT_PARTITIONS)" \
+	      taskset -c $${pair#*=} $(STA) -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl \
+	      > $(DELAY_OUT)/flat/$${session}.log 2>&1 ) & \
+	done; wait; \
+	for session in fast_func fast_shift slow_func slow_shift; do \
+	    [ -s $(DELAY_OUT)/impairment_engine_$$session.tsv ] || { echo "delay cells: no top table for $$session"; failed=1; }; \
+	done; \
+	[ $$failed = 0 ] || exit 1; \
+	files() { ls $(DELAY_OUT)/$$1_*_*.tsv | tr '\n' , | sed 's/,$$//'; }; \
+	python3 scripts/delay_cell_table.py --rst "lane pair:lane_pair=$$(files lane_pair)" \
+	    "statistics:statistics=$$(files statistics)" "top:impairment_engine=$$(files impairment_engine)" \
+	    > $(DELAY_OUT)/table.rst && cat $(DELAY_OUT)/table.rst
+
+.PHONY: flat-timing flat-record delay-cells

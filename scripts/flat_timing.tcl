@@ -4,7 +4,8 @@
 # sta -no_init -exit scripts/flat_timing.tcl, one corner and mode a session.
 # Environment: PLATFORM_DIR, FLAT_CORNER (slow or fast), FLAT_MODE (func or
 # shift), FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_PARTITIONS (NAME=FOLDER
-# pairs, each folder holding NAME.v and NAME_CORNER.spef), FLAT_OUT.
+# pairs, each folder holding NAME.v and NAME_CORNER.spef), FLAT_OUT, and
+# FLAT_DELAY_CELLS (a folder) to classify the top's delay cells.
 package require json
 
 set platform  $::env(PLATFORM_DIR)
@@ -335,6 +336,14 @@ close $file
 report_checks -path_delay max -group_path_count 5 -digits 1 > $out_dir/setup_${corner}_$mode.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/hold_${corner}_$mode.txt
 puts $summary
+
+# With FLAT_DELAY_CELLS, the top's delay cells by the hold path that they
+# protect. The partitions' own are classified against their own constraints.
+if {[info exists ::env(FLAT_DELAY_CELLS)]} {
+    source [file join [file dirname [info script]] delay_cells.tcl]
+    classify_delay_cells $::env(FLAT_DELAY_CELLS)/${top}_${corner}_$mode.tsv $top \
+        [concat {*}[dict values $instances]] $top
+}
 
 # A negative slack anywhere, or a port group outside its budgets, fails
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $failing > 0 || $outside > 0} {
