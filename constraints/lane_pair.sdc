@@ -14,7 +14,9 @@ if {$mode ni {func shift layout}} {
 set period [dict get {func 1000 layout 1000 shift 10000} $mode]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
+# Hold repair in the layout aims its margin past the uncertainty
+set hold_repair_margin [expr {[info exists ::hold_repair_margin] ? $::hold_repair_margin : 0}]
+set_clock_uncertainty -hold [expr {8 + $hold_repair_margin}] [get_clocks clk]
 
 # -----------------------------------------------------------------------------
 # Scan enable
@@ -55,34 +57,35 @@ set_timing_derate -late  -cell_check 1.10 $memories
 source /opt/signoff/sdc.tcl
 set clock [at_mean_arrival clk]
 
-# Budgets are one set for all four instances, derived from flat timing of
-# the assembled block: each window of arrivals at a pin runs from the
-# earliest flat arrival at any instance, less 10 ps, to the latest plus a
-# margin, as the plan derives. The margin is 25 ps where a partition drives
-# the pin, 100 ps where the top's logic does and 50 ps where the top's
-# ports do, because the top's own arrivals move between its layouts. A minimum (hold) and a maximum (setup) input
-# delay bound an input's arrival; at an output the window is the hold
-# uncertainty less the minimum output delay to the period less the setup
-# uncertainty and the maximum output delay. Lane pair 0 takes bus_in from
-# the top's north port, and the top delays those bits until they meet the
-# minimum here. scan_en has no timed path in either mode, so it keeps the
-# plan's budget. In shift the maximum is the top's 2.0 ns, or the flat
-# arrival and margin where the top's own ports feed the pins.
+# Budgets are one set for all four instances, chained so that every output
+# window, moved by the channel and the clock offset that the top allows
+# between instances, lies inside the window of the input that it feeds, as
+# the plan derives. An input's minimum lies a few ps above the earliest
+# arrival that its registers hold without delay cells. A minimum (hold) and
+# a maximum (setup) input delay bound an input's arrival; at an output the
+# window runs from the hold uncertainty less the minimum output delay to the
+# period less the setup uncertainty and the maximum output delay. The top
+# delays every input that it drives, lane pair 0's bus_in among them, until
+# it meets the minimum here. The scan inputs keep the top ports' hold budget
+# of 0, and scan_en, which has no timed path in either mode, keeps the
+# plan's budget. In shift the maximum of an input is the top's 2.0 ns, or
+# the flat arrival and margin where the top's own ports feed the pin, and
+# an output's follows the input that it feeds.
 #                  min    max  shift
 set budgets {
-    core_rst        85    620   2000
-    west_in         20    400   2000
+    core_rst        20    620   2000
+    west_in         25    400   2000
     hold_in         25    390   2000
-    table_in        20    480   2000
+    table_in        25    480   2000
     port_open      -30    760   2000
     port_floor     -25    750   2000
     verdict_out    -20    730   2000
-    event_out      -35    690   2000
+    event_out      -55    690   8010
     bus_in          30    820   2270
-    bus_out        -20    620   2000
+    bus_out        -52    620   7740
     scan_in          0    790   2300
     scan_enable      0    400   2000
-    scan_out       -55    610   2000
+    scan_out       -20    610   2500
 }
 
 set groups [dict create \

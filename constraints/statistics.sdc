@@ -14,7 +14,9 @@ if {$mode ni {func shift layout}} {
 set period [dict get {func 1000 layout 1000 shift 10000} $mode]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
+# Hold repair in the layout aims its margin past the uncertainty
+set hold_repair_margin [expr {[info exists ::hold_repair_margin] ? $::hold_repair_margin : 0}]
+set_clock_uncertainty -hold [expr {8 + $hold_repair_margin}] [get_clocks clk]
 
 # -----------------------------------------------------------------------------
 # Scan enable
@@ -55,28 +57,28 @@ set_timing_derate -late  -cell_check 1.10 $memories
 source /opt/signoff/sdc.tcl
 set clock [at_mean_arrival clk]
 
-# Budgets derived from flat timing of the assembled block: each window of
-# arrivals at a pin runs from the earliest flat arrival less 10 ps to the
-# latest plus a margin, as the plan derives: 25 ps where a lane pair drives
-# the pin, 100 ps where the top's logic does and 50 ps where the top's
-# ports do. A minimum (hold) and a maximum
-# (setup) input delay bound an input's arrival; at an output the window is
-# the hold uncertainty less the minimum output delay to the period less the
-# setup uncertainty and the maximum output delay. The scan inputs come from
-# the top's ports, whose hold budget of 0 they keep, and scan_en, which has
-# no timed path in either mode, keeps the plan's budget. In shift the
-# maximum is the top's 2.0 ns, or the flat arrival and margin where the
-# top's own ports feed the pins. Every port is on the west edge.
+# Budgets chained with the lane pair's and the top's, as the plan derives:
+# the lane pairs' event window, moved by the channel and the clock offset
+# that the top allows between partitions, lies inside event_in's, and an
+# input's minimum lies a few ps above the earliest arrival that its
+# registers hold without delay cells. A minimum (hold) and a maximum (setup)
+# input delay bound an input's arrival; at an output the window is the hold
+# uncertainty less the minimum output delay to the period less the setup
+# uncertainty and the maximum output delay. The scan inputs come from the
+# top's ports, whose hold budget of 0 they keep, and scan_en, which has no
+# timed path in either mode, keeps the plan's budget. In shift the maximum
+# is the top's 2.0 ns, or the flat arrival and margin where the top's own
+# ports feed the pins. Every port is on the west edge.
 #                  min    max  shift
 set budgets {
-    core_rst       105    500   2000
-    event_in        40    280   2000
-    command_in      45    490   2000
+    core_rst        10    500   2000
+    event_in        33    320   2000
+    command_in      15    490   2000
     response_out   -25    750   2000
     ready_out      -20    780   2000
     scan_in          0    770   2280
     scan_enable      0    500   2000
-    scan_out       -40    630   2000
+    scan_out       -20    630   2500
 }
 
 set groups [dict create \

@@ -447,7 +447,9 @@ against each partition's insertion delay as its timing views give it. The
 tree is built with a skew limit of 10 ps, and in front of each partition's
 clock pin the top's tree has a buffer of its own, which is sized on the
 extracted routes so that the partition's registers arrive within 10 ps of
-the mean of the top's at both corners. Within
+the mean of the top's at both corners. Two partitions' registers may thus
+lie up to 20 ps apart, and the port budgets of section 9.1 allow for that.
+Within
 a partition the macro clock pins join the register tree. The ``axi_clk`` pin
 sits beside ``clk`` and drives only the AXI slave in the west strip. Its tree
 is balanced against the top's ``clk`` registers that exchange data with it.
@@ -459,78 +461,136 @@ is balanced against the top's ``clk`` registers that exchange data with it.
 ----------------
 
 The lane pair carries one port-budget set, which holds at all four
-instances, and statistics one of its own. The first set was planned from
-the edge budgets: ``bus_in`` at 0.60 ns (0.55 ns at the north edge plus
-50 ps of top wire), ``bus_out`` at 0.55 ns, west inputs at 0.40 ns, west and
-east outputs at 0.55 ns, statistics' inputs at 0.50 ns and outputs at
-0.55 ns, with a hold bound of 20 ps on every functional port. Flat timing
-of the assembled block then showed lane pair 0 taking ``bus_in`` 141 ps
-after that budget, and the scan inputs up to 326 ps after theirs, so both
-sets were derived again from flat timing.
+instances, and statistics one of its own. A budget is a window of arrivals
+at the pin, counted from the instance's mean clock arrival. At an input it
+runs from the minimum (hold) to the maximum (setup) input delay. At an
+output it runs from the hold uncertainty (8 ps) less the minimum output
+delay to the period less the setup uncertainty (30 ps) and the maximum
+output delay, and the partition's own sign-off guarantees that the pin
+changes only inside it. The sets are chained, so that each side can be laid
+out and signed off alone and every boundary between the levels still holds.
 
-A budget is a window of arrivals at the pin, counted from the instance's
-mean clock arrival. At an input it runs from the minimum (hold) to the
-maximum (setup) input delay. At an output it runs from the hold uncertainty
-(8 ps) less the minimum output delay to the period less the setup
-uncertainty (30 ps) and the maximum output delay. Each window is derived
-from the earliest and latest flat arrival at any instance, at the slow and
-fast corners and in both modes, by the following rules:
+For every pair of facing pins, an output of one instance and the input that
+it drives, the output's window, moved by the channel wire and by the clock
+offset between the two instances, must lie inside the input's window:
 
-* The minimum is the earliest arrival less 10 ps, rounded down to 5 ps.
-* The maximum is the latest functional arrival plus a margin, rounded up to
-  10 ps. The margin is 25 ps where a partition drives the pin, 50 ps where
-  the top's ports do (``scan_in``, lane pair 0's ``bus_in``) and 100 ps
-  where the top's logic does (``core_rst``, ``acc_*``, ``hold_*``,
-  ``tw_*``, ``cnt_req_*``), because the top's own arrivals moved by up to
-  82 ps between two top layouts.
-* In shift the maximum is 2.0 ns, the specification's shift budget at the
-  top, or the flat shift arrival with the same margin where the top's ports
-  feed the pin.
-* ``bus_in`` takes its minimum from lane pairs 1 to 3, which take the bus
-  from the lane pair above, and its maximum from lane pair 0 in a flat run
-  with the north port's delay cells in place (763.7 ps plus 50 ps). The top delays lane pair 0's bits at the north
-  port, and every other input that it drives, until each meets its
-  partition's minimum.
-* Scan inputs keep the top ports' hold budget of 0, and ``scan_en``, which
-  has no timed path in either mode, keeps the planned budget.
+* earliest change + shortest channel delay - offset >= input minimum
+* latest change + longest channel delay + offset <= input maximum
+
+Every window, the top's port budgets included, counts from the mean clock
+arrival of the registers of its own level or instance, as the
+specification's edge budgets do. The offset allowed between two partitions
+is 30 ps: each partition's registers lie within 10 ps of the top's mean at
+both corners (section 8.6), and 10 ps cover the 5% OCV on the parts of the
+top's tree that lead to one partition's clock pin and not to the other's,
+up to 100 ps each at the slow corner. Between the top and a partition it is
+20 ps, 10 ps for the balance and 10 ps for the OCV of the two branches. A
+channel wire runs straight across the 6.48 um channel (section 13) from the
+buffer at an output pin to the buffer at the input pin, with no cell
+between, and is taken as 0 to 10 ps.
+
+The windows are derived in three steps.
+
+1. Each input's minimum lies 2 to 6 ps above the earliest arrival that
+   its registers hold without a delay cell, at the slow and the fast
+   corner. That arrival follows from the buffer at the pin, the wire to the
+   register, its hold time and the OCV of the partition's own tree, which
+   the partition's timing takes in full, since an input is launched by an
+   ideal clock. It is read from the routed partition by
+   ``scripts/delay_cells.tcl`` (its port table).
+2. An output that feeds another partition gets the earliest change that
+   the input needs: its minimum plus the offset, less the shortest channel.
+   The partition then holds that with its own hold repair, which adds a
+   delay cell only on a path whose own arrival is earlier.
+3. Maxima are kept from release 1.0 where they chain, since setup has room
+   on every boundary. Where they do not, the output's maximum is cut to the
+   input's maximum less the longest channel and the offset, or the input's
+   maximum is raised by as much, whichever side has the slack.
+
+Outputs that the top receives keep a minimum of at least the 20 ps offset,
+so that they hold against the top's registers as the top's own ports do
+with their hold budget of 0. The top delays every partition input that it
+drives, lane pair 0's ``bus_in`` from the north port among them, until its
+earliest arrival in the top's own timing lies 10 ps past the partition's
+minimum. The top sees the partition's actual clock arrival and its own
+OCV there, so the 10 ps cover what the partition's timing view leaves out
+of its routed netlist and what extraction after the padding changes. The
+scan inputs keep the top ports' hold budget of 0, and ``scan_en``, which
+has no timed path in either mode, keeps the planned budget of 0 to 400 ps.
+In shift an input's maximum is the top's 2.0 ns, or the flat arrival with
+a margin where the top's ports feed the pin. An output that feeds another
+partition gets that input's maximum less the channel and the offset, and
+``scan_out``, which feeds the top's scan-out ports, gets 2,500 ps, which
+leaves the top 480 ps to carry it to the port within the 2.0 ns budget.
+The maxima of the inputs that the top drives keep release 1.0's margin of
+100 ps over the top's latest flat arrival, and flat timing checks them.
+
+The derivation assumes that every register at a partition pin is clocked
+from its partition's balanced tree, and that no register is clocked apart
+on purpose. An early branch for the bus station would move ``bus_in``'s
+and ``bus_out``'s windows together, so it would leave the margin between
+stacked lane pairs as it is, since the offset of one layout cancels between
+two of its instances. At the edges it would cut the delay that the top
+puts at the north port, take as much from lane pair 0's setup against the
+north port's 550 ps, and move lane pair 3's earliest change at the south
+port earlier by as much.
+The memories' clock pins stay on the register tree too: clocking them
+earlier would take the same time from the write-data paths of the update
+loops, whose setup slack at the slow corner was 21 to 53 ps in release 1.0,
+while those paths' hold needs up to 30 ps of delay at the fast corner.
 
 The budgets of both partitions are given in the following table in ps.
 
 =========== ================ ==== ====== ======== ================
 Partition   Ports            Dir  Min    Max      Shift maximum
 =========== ================ ==== ====== ======== ================
-lane pair   ``core_rst``     in   85     620      2,000
-lane pair   ``acc_*``        in   20     400      2,000
+lane pair   ``core_rst``     in   20     620      2,000
+lane pair   ``acc_*``        in   25     400      2,000
 lane pair   ``hold_*``       in   25     390      2,000
-lane pair   ``tw_*``         in   20     480      2,000
+lane pair   ``tw_*``         in   25     480      2,000
 lane pair   ``bus_in``       in   30     820      2,270
 lane pair   ``scan_in``      in   0      790      2,300
 lane pair   ``scan_en``      in   0      400      2,000
 lane pair   ``port_open``    out  -30    760      2,000
 lane pair   ``port_floor``   out  -25    750      2,000
 lane pair   ``vrd_*``        out  -20    730      2,000
-lane pair   ``evt_*``        out  -35    690      2,000
-lane pair   ``bus_out``      out  -20    620      2,000
-lane pair   ``scan_out``     out  -55    610      2,000
-statistics  ``core_rst``     in   105    500      2,000
-statistics  ``evt_*``        in   40     280      2,000
-statistics  ``cnt_req_*``    in   45     490      2,000
+lane pair   ``evt_*``        out  -55    690      8,010
+lane pair   ``bus_out``      out  -52    620      7,740
+lane pair   ``scan_out``     out  -20    610      2,500
+statistics  ``core_rst``     in   10     500      2,000
+statistics  ``evt_*``        in   33     320      2,000
+statistics  ``cnt_req_*``    in   15     490      2,000
 statistics  ``scan_in``      in   0      770      2,280
 statistics  ``scan_en``      in   0      500      2,000
 statistics  ``cnt_rsp_*``    out  -25    750      2,000
 statistics  ``stats_ready``  out  -20    780      2,000
-statistics  ``scan_out``     out  -40    630      2,000
+statistics  ``scan_out``     out  -20    630      2,500
 =========== ================ ==== ====== ======== ================
 
-Between stacked lane pairs the windows chain: a ``bus_out`` bit may change
-from 28 ps to 350 ps after its lane pair's mean clock arrival, and the lane
-pair below takes it from 30 ps to 820 ps, the wide end set by lane pair 0,
-which takes the bus from the north port through the top's delay cells.
-Lane pair 0's ``bus_in`` therefore needs about 50 ps of delay at the fast
-corner, which the top puts at the north port once, while lane pairs 1 to 3
-take the bus from a station register and a buffer with no delay cell on
-the channel. The flat timing check holds every instance to these windows
-at both corners and in both modes.
+The boundaries chain as the following table shows, in ps. The windows are
+those that the budgets allow, and the last column gives the margin at the
+early and at the late edge. The top's edge windows follow from the
+specification's budgets: the south port's 500 ps output delay leaves 8 to
+470 ps, and the 2.0 ns shift budget 8 to 7,970 ps.
+
+==================================== ============= ============ ========== =======
+Boundary                             Output window Input window Moved by   Margins
+==================================== ============= ============ ========== =======
+``bus_out`` to ``bus_in``, func      60 to 350     30 to 820    -30 to +40 0, 430
+``evt_*`` to ``evt_*``, func         63 to 280     33 to 320    -30 to +40 0, 0
+``bus_out`` to ``bus_in``, shift     60 to 2,230   30 to 2,270  -30 to +40 0, 0
+``evt_*`` to ``evt_*``, shift        63 to 1,960   33 to 2,000  -30 to +40 0, 0
+``bus_out`` to south port, func      60 to 350     8 to 470     -20 to +30 32, 90
+``scan_out`` to scan-out port, shift 28 to 7,470   8 to 7,970   -20 to +30 0, 470
+==================================== ============= ============ ========== =======
+
+The scan-out row leaves the top's own path from the partition pin to its
+port out of the output window, so the late margin of 470 ps is what that
+path may take. Each margin of 0 is a window edge that was set by the rule
+above, so the boundary holds exactly at the allowed offset. The extra room
+that a layout has lies inside each side, in the spare between a window
+edge and the partition's own arrivals, which its sign-off and the run
+records show.
 
 9.2 Flow-state loop
 -------------------

@@ -25,18 +25,19 @@ vars = { MODE = "shift" }
 # -----------------------------------------------------------------------------
 # Port budgets, one set for all four instances
 # -----------------------------------------------------------------------------
-# The constraints' budgets, derived from flat timing of the assembled block.
-# In shift every minimum is as in func, and every maximum 2.0 ns or, where
-# the top's own ports feed the pins, the flat arrival and margin.
+# The constraints' budgets, chained between the levels as the plan derives.
+# In shift every minimum is as in func, every input's maximum 2.0 ns or,
+# where the top's own ports feed the pins, the flat arrival and margin, and
+# bus_out's, evt_*'s and scan_out's maxima follow the inputs that they feed.
 [[timing.port]]
 name      = ["core_rst"]
 modes     = ["func"]
-input_ns  = [0.085, 0.62]
+input_ns  = [0.02, 0.62]
 
 [[timing.port]]
 name      = ["acc_*"]
 modes     = ["func"]
-input_ns  = [0.02, 0.4]
+input_ns  = [0.025, 0.4]
 
 [[timing.port]]
 name      = ["hold_*"]
@@ -46,7 +47,7 @@ input_ns  = [0.025, 0.39]
 [[timing.port]]
 name      = ["tw_*"]
 modes     = ["func"]
-input_ns  = [0.02, 0.48]
+input_ns  = [0.025, 0.48]
 
 [[timing.port]]
 name      = ["bus_in*"]
@@ -81,27 +82,27 @@ output_ns  = [-0.02, 0.73]
 [[timing.port]]
 name      = ["evt_*"]
 modes     = ["func"]
-output_ns  = [-0.035, 0.69]
+output_ns  = [-0.055, 0.69]
 
 [[timing.port]]
 name      = ["bus_out*"]
 modes     = ["func"]
-output_ns  = [-0.02, 0.62]
+output_ns  = [-0.052, 0.62]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns  = [-0.055, 0.61]
+output_ns  = [-0.02, 0.61]
 
 [[timing.port]]
 name      = ["core_rst"]
 modes     = ["shift"]
-input_ns  = [0.085, 2.0]
+input_ns  = [0.02, 2.0]
 
 [[timing.port]]
 name      = ["acc_*"]
 modes     = ["shift"]
-input_ns  = [0.02, 2.0]
+input_ns  = [0.025, 2.0]
 
 [[timing.port]]
 name      = ["hold_*"]
@@ -111,7 +112,7 @@ input_ns  = [0.025, 2.0]
 [[timing.port]]
 name      = ["tw_*"]
 modes     = ["shift"]
-input_ns  = [0.02, 2.0]
+input_ns  = [0.025, 2.0]
 
 [[timing.port]]
 name      = ["bus_in*"]
@@ -131,32 +132,32 @@ input_ns  = [0.0, 2.0]
 [[timing.port]]
 name      = ["port_open*"]
 modes     = ["shift"]
-output_ns  = [-0.03, 2]
+output_ns  = [-0.03, 2.0]
 
 [[timing.port]]
 name      = ["port_floor*"]
 modes     = ["shift"]
-output_ns  = [-0.025, 2]
+output_ns  = [-0.025, 2.0]
 
 [[timing.port]]
 name      = ["vrd_*"]
 modes     = ["shift"]
-output_ns  = [-0.02, 2]
+output_ns  = [-0.02, 2.0]
 
 [[timing.port]]
 name      = ["evt_*"]
 modes     = ["shift"]
-output_ns  = [-0.035, 2]
+output_ns  = [-0.055, 8.01]
 
 [[timing.port]]
 name      = ["bus_out*"]
 modes     = ["shift"]
-output_ns  = [-0.02, 2]
+output_ns  = [-0.052, 7.74]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["shift"]
-output_ns  = [-0.055, 2]
+output_ns  = [-0.02, 2.5]
 
 [[timing.port]]
 name      = ["*"]

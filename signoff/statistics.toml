@@ -25,23 +25,24 @@ vars = { MODE = "shift" }
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
-# The constraints' budgets, derived from flat timing of the assembled block.
-# In shift every minimum is as in func, and every maximum 2.0 ns or, where
-# the top's own ports feed the pins, the flat arrival and margin.
+# The constraints' budgets, chained between the levels as the plan derives.
+# In shift every minimum is as in func, every input's maximum 2.0 ns or,
+# where the top's own ports feed the pins, the flat arrival and margin, and
+# scan_out's maximum follows the top's scan-out ports.
 [[timing.port]]
 name      = ["core_rst"]
 modes     = ["func"]
-input_ns  = [0.105, 0.5]
+input_ns  = [0.01, 0.5]
 
 [[timing.port]]
 name      = ["evt_*"]
 modes     = ["func"]
-input_ns  = [0.04, 0.28]
+input_ns  = [0.033, 0.32]
 
 [[timing.port]]
 name      = ["cnt_req_*"]
 modes     = ["func"]
-input_ns  = [0.045, 0.49]
+input_ns  = [0.015, 0.49]
 
 [[timing.port]]
 name      = ["scan_in*"]
@@ -66,22 +67,22 @@ output_ns  = [-0.02, 0.78]
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns  = [-0.04, 0.63]
+output_ns  = [-0.02, 0.63]
 
 [[timing.port]]
 name      = ["core_rst"]
 modes     = ["shift"]
-input_ns  = [0.105, 2.0]
+input_ns  = [0.01, 2.0]
 
 [[timing.port]]
 name      = ["evt_*"]
 modes     = ["shift"]
-input_ns  = [0.04, 2.0]
+input_ns  = [0.033, 2.0]
 
 [[timing.port]]
 name      = ["cnt_req_*"]
 modes     = ["shift"]
-input_ns  = [0.045, 2.0]
+input_ns  = [0.015, 2.0]
 
 [[timing.port]]
 name      = ["scan_in*"]
@@ -96,17 +97,17 @@ input_ns  = [0.0, 2.0]
 [[timing.port]]
 name      = ["cnt_rsp_*"]
 modes     = ["shift"]
-output_ns  = [-0.025, 2]
+output_ns  = [-0.025, 2.0]
 
 [[timing.port]]
 name      = ["stats_ready"]
 modes     = ["shift"]
-output_ns  = [-0.02, 2]
+output_ns  = [-0.02, 2.0]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["shift"]
-output_ns  = [-0.04, 2]
+output_ns  = [-0.02, 2.5]
 
 [[timing.port]]
 name      = ["*"]
