@@ -123,6 +123,19 @@ proc read_constraints {} {
     }
 }
 
+# Hold repair to a margin. The router pads every end that meets hold by
+# little at any margin of 0 or more, so the constraints are read with the
+# margin added to the hold uncertainty, and the repair aims just under 0.
+proc repair_hold {margin buffer_percent} {
+    set ::hold_repair_margin $margin
+    read_constraints
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin -0.01 -max_buffer_percent $buffer_percent
+    set ::hold_repair_margin 0
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
+
 # Wire estimates for placement timing. Clock wires are taken as M5 wires,
 # which is where the tree will be routed. The platform's default clock value
 # is more than twice as resistive.

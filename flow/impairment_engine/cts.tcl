@@ -50,10 +50,6 @@ report_corner_timing tree $timing_corners
 # -----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-
-puts "partition inputs: [pad_driven_partition_inputs $partition_input_margin $partition_input_delay_cells 4 \
-    -placement] delay cells in front of partition inputs"
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
 connect_supplies

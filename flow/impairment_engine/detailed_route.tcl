@@ -18,6 +18,7 @@ set_propagated_clock [all_clocks]
 set_supply_layer_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 
 # -----------------------------------------------------------------------------
 # Route
@@ -41,6 +42,9 @@ extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 size_partition_clock_drivers $partition_clock_drivers {}
 puts "partition inputs: [pad_driven_partition_inputs $partition_input_margin $partition_input_delay_cells 4 \
     {}] delay cells in front of partition inputs on the extracted routes"
+set before [llength [get_cells -filter "ref_name =~ HB*"]]
+repair_hold $final_hold_margin $hold_buffer_percent
+puts "timing: [expr {[llength [get_cells -filter "ref_name =~ HB*"]] - $before}] delay cells added by hold repair on the extracted routes"
 detailed_placement
 check_placement
 detailed_route -output_drc $::route_dir/clock_balance_drc.rpt \

@@ -32,9 +32,9 @@ report_corner_timing first_route $timing_corners
 # -----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-puts "partition inputs: [pad_driven_partition_inputs $partition_input_margin $partition_input_delay_cells 4 \
+puts "partition inputs: [pad_driven_partition_inputs $partition_input_margin $partition_input_delay_cells 6 \
     -global_routing] delay cells in front of partition inputs"
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $route_hold_margin $hold_buffer_percent
 detailed_placement
 check_placement
 connect_supplies

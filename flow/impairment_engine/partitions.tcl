@@ -99,7 +99,7 @@ proc pad_partition_inputs {pins floor margin cells rounds parasitics} {
         }
     }
     if {[llength $short] > 0} {
-        error "partition inputs: [llength $pins] pins from $pattern still short after $rounds rounds"
+        error "partition inputs: [expr {[llength $short] / 2}] pins from $pattern still short after $rounds rounds"
     }
     return $added
 }

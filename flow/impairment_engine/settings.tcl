@@ -98,12 +98,14 @@ set axi_clock_delay_most   64
 # Timing repair
 # -----------------------------------------------------------------------------
 set setup_margin           10
-set hold_margin            10
 
-# Extraction reads up to 11 ps less hold than the global routes on the short
-# paths from the bus_in ports into lane pair 0, so repair on the routes
-# keeps more in hand
-set route_hold_margin      20
+# Hold is repaired on the global routes and again on the extracted routes
+# after detailed routing, each time to a margin that covers the difference
+# between this extraction and sign-off's. The tree is built without hold
+# repair, because placement estimates put delay cells on paths that hold
+# once routed.
+set route_hold_margin      4
+set final_hold_margin      4
 
 # The kit's delay cells, which the platform bars with all weak cells, give
 # hold repair its delay in one cell where buffers take three or four
@@ -113,10 +115,11 @@ set hold_buffer_percent    40
 # Partition inputs that the top drives, lane pair 0's bus_in among them,
 # must not change before their partition's hold budget after its mean clock
 # arrival, because the partition counts on that in every instance. The
-# margin covers what extraction reads earlier than the global routes (one
-# counter command bit came 3.7 ps short of 45 ps with a margin of 5). The
-# delay cells go with their delay at the fast corner into a light load, in
-# ps.
+# margin is the part of the clock offset between the top and a partition
+# that this session does not see, as the plan derives: the OCV of the
+# top's branch to the partition's clock pin and the difference between the
+# partition's view and its routed netlist. The delay cells go with their
+# delay at the fast corner into a light load, in ps.
 set partition_input_margin 10
 set partition_input_delay_cells {HB1xp67_ASAP7_75t_R 13 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 28
                                  HB4xp67_ASAP7_75t_R 36}

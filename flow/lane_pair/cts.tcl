@@ -49,8 +49,6 @@ report_corner_timing tree $repair_corners
 # -----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 detailed_placement
 connect_supplies

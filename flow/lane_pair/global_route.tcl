@@ -29,13 +29,13 @@ report_corner_timing route_first $repair_corners
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $route_hold_margin $hold_buffer_percent
 
 # A delay cell from hold repair can drive a long wire with a slow edge, as
 # one did at 347 ps against the limit of 320, so slews are repaired again
 # and the hold that this costs is made up
 repair_design
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $route_hold_margin $hold_buffer_percent
 detailed_placement
 connect_supplies
 global_route -end_incremental

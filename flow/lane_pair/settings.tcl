@@ -90,11 +90,15 @@ set memory_clock_buffer    BUFx12_ASAP7_75t_L
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
-# Hold keeps a margin over the slow and fast corners, because the memories'
-# 50 ps hold is read from a typical-only view and extraction later adds
-# coupling that estimates miss
+# Hold is repaired on the global routes only where it misses by more than
+# the estimates can be trusted, and to a margin on the extracted routes
+# after detailed routing. That margin covers what sign-off's extraction and
+# the clock pin's edge in flat timing may take off. The tree is built
+# without hold repair, because placement estimates put delay cells on paths
+# that hold once routed.
 set setup_margin           10
-set hold_margin            10
+set route_hold_margin      -4
+set final_hold_margin      4
 set repair_corners         {slow fast}
 
 # Hold repair pads the paths whose registers are clocked later than the
