@@ -64,7 +64,7 @@ def main():
     parser.add_argument("--rst", action="store_true", help="a reStructuredText table")
     arguments = parser.parse_args()
 
-    header = ("Level", "Class", "Cells", "Needed fast", "Needed slow", "Without, min", "Without, median")
+    header = ("Level", "Class", "Cells", "Needed fast", "Needed slow", "Needed", "Without, min", "Without, median")
     lines = []
     for item in arguments.levels:
         label, _, files = item.partition("=")
@@ -78,8 +78,11 @@ def main():
             members = [entry for entry in cells.values() if name in ("all", entry["class"])]
             fast = [entry["fast"] for entry in members if entry["fast"] is not None]
             slow = [entry["slow"] for entry in members if entry["slow"] is not None]
+            needed = sum(1 for entry in members if any(entry[corner] is not None and entry[corner] < 0
+                                                        for corner in ("fast", "slow")))
             lines.append((level, name, f"{len(members):,}",
                           f"{sum(1 for value in fast if value < 0):,}", f"{sum(1 for value in slow if value < 0):,}",
+                          f"{needed:,}",
                           f"{min(fast):.1f}" if fast else "-", f"{statistics.median(fast):.1f}" if fast else "-"))
 
     widths = [max(len(str(row[i])) for row in lines + [header]) for i in range(len(header))]

@@ -192,8 +192,10 @@ proc partition_budgets {sdc mode} {
 }
 
 # Mean rising clock arrival at the registers of each partition instance
-# and of the top's own, midway between early and late as the constraints'
-# mean takes it, in ps
+# and of the top's own, early and late, in ps. A partition's constraints
+# launch an input from its reference register's early arrival for hold and
+# its late one for setup, and check an output against the early arrival
+# for both, so flat arrivals are read the same way.
 proc clock_latencies {instances} {
     set times {}
     foreach pin [all_registers -clock_pins] {
@@ -207,7 +209,7 @@ proc clock_latencies {instances} {
         set late [get_property $pin arrival_max_rise]
         set early [get_property $pin arrival_min_rise]
         if {[string is double -strict $late] && abs($late) < 1e9 && [string is double -strict $early] && abs($early) < 1e9} {
-            dict lappend times $owner [expr {($early + $late) / 2}]
+            dict lappend times $owner [list $early $late]
         }
     }
     set latencies {}
@@ -216,7 +218,9 @@ proc clock_latencies {instances} {
             error "flat timing: no clock reaches the registers of $owner"
         }
         set values [dict get $times $owner]
-        dict set latencies $owner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set early [tcl::mathop::+ {*}[lmap value $values {lindex $value 0}]]
+        set late [tcl::mathop::+ {*}[lmap value $values {lindex $value 1}]]
+        dict set latencies $owner [list [expr {$early / [llength $values]}] [expr {$late / [llength $values]}]]
     }
     return $latencies
 }
@@ -275,9 +279,9 @@ proc budget_window {direction floor limit} {
 
 set latencies [clock_latencies [concat {*}[dict values $instances]]]
 set lines {}
-lappend lines "Mean clock arrival at the registers, midway between early and late, ps:"
+lappend lines "Mean clock arrival at the registers, early and late, ps:"
 dict for {owner latency} $latencies {
-    lappend lines [format "  %-16s %7.1f" $owner $latency]
+    lappend lines [format "  %-16s %7.1f %7.1f" $owner {*}$latency]
 }
 lappend lines ""
 set failing 0
@@ -301,8 +305,8 @@ dict for {name paths} $instances {
                     $direction $floor $limit - - - - - - - "no timed path"]
                 continue
             }
-            set late [tcl::mathfunc::max {*}[arrivals $setup $latency]]
-            set early [tcl::mathfunc::min {*}[arrivals $hold $latency]]
+            set late [tcl::mathfunc::max {*}[arrivals $setup [lindex $latency [expr {$direction eq "in"}]]]]
+            set early [tcl::mathfunc::min {*}[arrivals $hold [lindex $latency 0]]]
             lassign [budget_window $direction $floor $limit] from to
             set worst [lindex $setup 0]
             set setup_slack [dict get $worst slack]
@@ -330,7 +334,8 @@ set file [open $out_dir/ports_${corner}_$mode.txt w]
 puts $file $summary
 puts $file "Budgets (min, max) of the partition's constraints and the window of arrivals (from, to) that they allow at"
 puts $file "the pin. Late and early: the latest and earliest arrival at the pin over the $path_count worst endpoints of each"
-puts $file "side, ps after the instance's mean clock arrival. Window: inside when from <= early and late <= to."
+puts $file "side, ps after the instance's mean early clock arrival (late arrival at inputs: after the mean late one). Window:"
+puts $file "inside when from <= early and late <= to."
 puts $file [join $lines \n]
 close $file
 report_checks -path_delay max -group_path_count 5 -digits 1 > $out_dir/setup_${corner}_$mode.txt
