@@ -186,23 +186,24 @@ and signed off again.
        With the two instances' registers 10 ps either side of the top's mean,
        which section 8.6 allows, a bit can arrive at 8.5 ps, 21.5 ps under
        the budget, with no cell on the channel.
-     - None in release 1.0. The windows hold by measurement, not by the
-       budgets alone. The fix is a chaining rule that leaves the clock
-       offset between instances between an output's window and the next
-       input's, which costs delay cells either inside every lane pair or at
-       its ``bus_out`` paths.
-     - Flat timing: the earliest ``bus_out`` arrival is 56.5 ps, the earliest
-       ``bus_in`` arrival at lane pairs 1 to 3 is 53.4 ps, and the hold slack
-       between stacked instances 60.1 to 68.1 ps (run F2).
+     - Closed in release 1.1. The budgets are chained (plan, section 9.1):
+       ``bus_out`` may change no earlier than 60 ps, and ``bus_in`` counts on
+       30 ps, which leaves the 30 ps that section 8.6 allows between two
+       instances. Each lane pair holds ``bus_out``'s minimum with its own hold
+       repair, which needed no delay cell on those paths.
+     - Release 1.0 (run F2) held by measurement alone. Release 1.1: the
+       lane pair's sign-off holds the window, and flat timing reads every
+       instance inside it (run C6).
    * - DR-14
      - medium
      - The lane pair's ``evt_*`` window [43, 280] ps meets statistics'
        [40, 280] ps with no room for the channel wire or for clock offset
        between the two partitions (up to 20 ps by section 8.6).
-     - None in release 1.0, as DR-13; the chaining rule would give statistics
-       ``evt_*`` a minimum of 20 ps and a maximum of 310 ps.
-     - Flat timing: latest arrival at statistics 199.7 ps, earliest 48.9 ps,
-       setup slack 473.5 ps and hold slack 39.5 ps (run F2).
+     - Closed in release 1.1. ``evt_*`` leaves the lane pair in 63 to
+       280 ps and statistics takes it in 33 to 320 ps, which leaves the
+       channel and the 30 ps offset on both sides (plan, section 9.1).
+     - Release 1.0: flat timing alone (run F2). Release 1.1: both
+       partitions' sign-off and flat timing (run C6).
    * - DR-15
      - medium
      - Section 9.1 read as if lane pair 0's ``bus_in`` maximum of 820 ps came
@@ -216,10 +217,10 @@ and signed off again.
      - low
      - In shift the ``bus_out`` and ``evt_*`` windows end at 7,970 ps, while
        the inputs that they feed allow 2,270 ps and 2,000 ps.
-     - None in release 1.0, as DR-13; the shift output delays would follow
-       the consumers' maxima.
-     - Flat timing in shift: the latest arrivals lie under 400 ps, and shift
-       setup slack is over 940 ps.
+     - Closed in release 1.1. In shift ``bus_out`` ends at 2,230 ps and
+       ``evt_*`` at 1,960 ps, the inputs' maxima less the channel and the
+       offset, and ``scan_out`` at 7,470 ps for the top's scan-out ports.
+     - The lane pair's sign-off in shift and flat timing in shift (run C6).
    * - DR-17
      - low
      - Section 8.4 put a buffer at every input pin, ``clk`` included, while
@@ -230,3 +231,77 @@ and signed off again.
      - The clock report: partitions -0.1 to +8.4 ps (slow) and +1.3 to
        +7.6 ps (fast) from the top's mean (run F2).
 
+
+4. Review of the chained budgets
+================================
+
+The chained budgets of release 1.1 (the plan, sections 8.4, 8.6 and 9.1)
+were read by a reader who had no part in them, with the requirements and
+the plan alone, before any layout of them was signed off. The findings are
+listed in the following table, and each fix was made in the plan and the
+partitions' constraints before the layouts of run C6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - DR-18
+     - high
+     - The 25 ps offset between partitions took its 5 ps of OCV from
+       branches of about 50 ps at the fast corner. At the slow corner a
+       branch of 80 ps makes the offset 28 ps, and ``bus_out`` to ``bus_in``
+       (55 - 28 = 27 against 30), ``evt_*`` (58 - 28 = 30 against 33) and
+       both shift maxima miss by 3 ps.
+     - The offset is 30 ps, with 10 ps of OCV for branches up to 100 ps at
+       the slow corner, and 20 ps between the top and a partition.
+       ``bus_out``'s minimum output delay is -52 ps and ``evt_*``'s -55 ps,
+       and their shift maxima 7,740 ps and 8,010 ps.
+     - Flat timing at both corners and in both modes, every instance
+       inside its windows (run C6).
+   * - DR-19
+     - medium
+     - Lane pair 3's ``bus_out`` was not chained to the south port, and
+       with lane pair 3's clock taken from the clock port, 350 ps after it
+       fails the port's 470 ps.
+     - The plan states that every window, the top's port budgets too,
+       counts from its own level's mean clock arrival. The south port is a
+       row of the chain table: 60 to 350 ps, moved by -20 to +30 ps, inside
+       8 to 470 ps, with margins of 32 and 90 ps.
+     - Flat timing of lane pair 3's ``bus_out`` and the top's sign-off of
+       the port (run C6).
+   * - DR-20
+     - low
+     - The partitions' ``scan_out`` windows in shift ended at 7,970 ps,
+       which the top's scan-out ports, with their own 7,970 ps, cannot take
+       after the channel and the offset.
+     - ``scan_out``'s shift maximum is 2,500 ps at both partitions, which
+       leaves the top 470 ps for its own path to the port.
+     - Both partitions' sign-off in shift, and flat timing in shift
+       (run C6).
+   * - DR-21
+     - low
+     - The delay that the top puts at the north port is needed but not
+       sized, nor checked against setup from the 550 ps edge.
+     - The run record counts those cells as a class of their own (about
+       2.0 a bit) and gives lane pair 0's latest ``bus_in`` arrival in flat
+       timing against its 820 ps maximum.
+     - ``runs/delay_cells_first.rst``, run C6.
+   * - DR-22
+     - low
+     - Statistics' ``evt_*`` minimum of 33 ps broke the plan's rule of
+       rounding to 5 ps, and the ``evt_*`` boundary held only because of it.
+     - The rule sets each input's minimum 2 to 6 ps above the partition's
+       own need, with no rounding, and the ``evt_*`` output minimum follows
+       from it.
+     - The plan, section 9.1, and the port table of run C6.
+
+The reader also found sound the output windows of all nine partition
+outputs, the chain table's rows at the stated offset, the cancelling of one
+layout's clock offset between stacked lane pairs, every output that the top
+receives against its hold budget of 0, the top's padding rule for the inputs
+that it drives, and the channel allowance.

@@ -141,14 +141,19 @@ across the channel, with no cell between.
 The lane pair carries one constraint and port-budget set, which holds at
 all four instances, and statistics one of its own. Each budget is a window
 of arrivals at the partition's pins, counted from the instance's mean clock
-arrival, and the derivation from flat timing is given in the plan, section
-9.1. The following table gives, for every port group of every instance, the
-window, and the earliest and latest flat arrival and the worst setup and
-hold slack before the rebudget (run F1's layouts with its budgets) and after
-it (run A8), in ps, over the slow and fast corners and both modes. It was
-written by ``scripts/budget_table.py --rst`` from the flat timing tables of
-both runs. Every arrival after the rebudget lies inside its window, and
-``make flat-timing`` fails when one does not.
+arrival, and the windows are chained between the levels, so that an
+output's window, moved by the channel and the 30 ps clock offset allowed
+between instances, lies inside the window of the input that it feeds. The
+derivation and the chain are given in the plan, section 9.1. The following
+table gives, for every port group of every instance, the window, and the
+earliest and latest flat arrival and the worst setup and hold slack with
+release 1.0's budgets (run F2) and with release 1.1's (run C7), in ps, over
+the slow and fast corners and both modes. It was written by
+``scripts/budget_table.py --rst`` from the flat timing tables of both runs.
+Run F2's arrivals count from the instance's midway mean clock arrival, and
+run C7's in the frames of the partitions' constraints (hold from the early
+mean, and setup at inputs from the late one). Every arrival of run C7 lies
+inside its window, and ``make flat-timing`` fails when one does not.
 
 .. list-table::
    :header-rows: 1
@@ -162,312 +167,312 @@ both runs. Every arrival after the rebudget lies inside its window, and
      - After: setup / hold
    * - ``core_rst``
      - lane_pair_0
-     - 85 to 620
-     - 141.8 / 409.5
-     - 400.1 / 160.6
+     - 20 to 620
      - 146.3 / 410.0
      - 482.5 / 144.8
+     - 166.3 / 399.4
+     - 428.5 / 164.0
    * - ``core_rst``
      - lane_pair_1
-     - 85 to 620
-     - 102.0 / 308.4
-     - 502.9 / 119.5
+     - 20 to 620
      - 107.3 / 324.0
      - 575.1 / 103.2
+     - 112.2 / 278.8
+     - 548.9 / 108.6
    * - ``core_rst``
      - lane_pair_2
-     - 85 to 620
-     - 119.3 / 351.1
-     - 461.1 / 144.4
+     - 20 to 620
      - 102.8 / 313.3
      - 570.8 / 95.3
+     - 113.9 / 273.5
+     - 562.4 / 117.5
    * - ``core_rst``
      - lane_pair_3
-     - 85 to 620
-     - 164.3 / 448.0
-     - 365.5 / 190.5
+     - 20 to 620
      - 140.8 / 400.3
      - 482.8 / 134.0
+     - 160.7 / 368.3
+     - 469.8 / 164.7
    * - ``acc_*``
      - lane_pair_0
-     - 20 to 400
-     - 21.5 / 255.1
-     - 598.8 / 28.8
+     - 25 to 400
      - 33.9 / 264.3
      - 583.1 / 46.2
+     - 53.0 / 232.1
+     - 634.8 / 34.5
    * - ``acc_*``
      - lane_pair_1
-     - 20 to 400
-     - 30.6 / 263.2
-     - 575.1 / 32.2
+     - 25 to 400
      - 33.1 / 278.9
      - 569.8 / 43.2
+     - 52.5 / 243.2
+     - 617.3 / 33.5
    * - ``acc_*``
      - lane_pair_2
-     - 20 to 400
-     - 28.4 / 334.0
-     - 514.3 / 32.6
+     - 25 to 400
      - 36.5 / 281.1
      - 565.7 / 48.3
+     - 52.6 / 286.9
+     - 571.9 / 34.9
    * - ``acc_*``
      - lane_pair_3
-     - 20 to 400
-     - 20.5 / 278.5
-     - 566.3 / 28.4
+     - 25 to 400
      - 29.7 / 282.6
      - 548.2 / 39.7
+     - 51.1 / 225.4
+     - 646.3 / 31.7
    * - ``hold_*``
      - lane_pair_0
      - 25 to 390
-     - 23.7 / 257.6
-     - 583.0 / 39.8
      - 37.4 / 256.7
      - 590.0 / 50.0
+     - 54.4 / 235.7
+     - 603.1 / 42.6
    * - ``hold_*``
      - lane_pair_1
      - 25 to 390
-     - 33.3 / 262.8
-     - 582.3 / 41.4
      - 38.7 / 252.2
      - 588.7 / 52.2
+     - 55.9 / 244.9
+     - 610.8 / 46.3
    * - ``hold_*``
      - lane_pair_2
      - 25 to 390
-     - 28.4 / 267.0
-     - 563.2 / 41.8
      - 39.7 / 279.5
      - 561.1 / 51.3
+     - 51.4 / 258.2
+     - 610.4 / 39.0
    * - ``hold_*``
      - lane_pair_3
      - 25 to 390
-     - 22.7 / 260.6
-     - 573.8 / 38.0
      - 34.0 / 235.4
      - 607.1 / 47.4
+     - 51.3 / 261.2
+     - 607.2 / 40.1
    * - ``tw_*``
      - lane_pair_0
-     - 20 to 480
-     - 20.4 / 339.1
-     - 314.0 / 27.3
+     - 25 to 480
      - 36.7 / 407.8
      - 276.1 / 48.4
+     - 53.8 / 327.6
+     - 330.5 / 43.8
    * - ``tw_*``
      - lane_pair_1
-     - 20 to 480
-     - 29.3 / 189.0
-     - 469.2 / 36.4
+     - 25 to 480
      - 34.6 / 191.6
      - 492.1 / 46.4
+     - 51.6 / 176.3
+     - 484.0 / 37.8
    * - ``tw_*``
      - lane_pair_2
-     - 20 to 480
-     - 25.3 / 215.8
-     - 445.6 / 32.3
+     - 25 to 480
      - 33.6 / 248.5
      - 422.7 / 45.3
+     - 51.5 / 192.9
+     - 467.4 / 37.8
    * - ``tw_*``
      - lane_pair_3
-     - 20 to 480
-     - 22.7 / 296.6
-     - 362.7 / 31.9
+     - 25 to 480
      - 34.6 / 329.3
      - 348.4 / 50.7
+     - 52.1 / 386.2
+     - 258.3 / 41.0
    * - ``port_open*``
      - lane_pair_0
      - 38 to 210
-     - 49.7 / 185.0
-     - 684.7 / 59.2
      - 45.6 / 167.3
      - 737.4 / 47.1
+     - 51.2 / 176.4
+     - 760.6 / 30.3
    * - ``port_open*``
      - lane_pair_1
      - 38 to 210
-     - 46.4 / 184.3
-     - 634.9 / 56.6
      - 46.2 / 168.2
      - 725.7 / 46.5
+     - 53.1 / 180.8
+     - 753.9 / 30.9
    * - ``port_open*``
      - lane_pair_2
      - 38 to 210
-     - 50.9 / 193.7
-     - 684.1 / 58.5
      - 45.6 / 170.7
      - 698.7 / 47.7
+     - 51.8 / 175.6
+     - 756.5 / 33.8
    * - ``port_open*``
      - lane_pair_3
      - 38 to 210
-     - 48.8 / 187.0
-     - 624.0 / 76.5
      - 45.6 / 172.1
      - 718.6 / 53.2
+     - 53.2 / 177.0
+     - 746.7 / 37.8
    * - ``port_floor*``
      - lane_pair_0
      - 33 to 220
-     - 30.3 / 152.9
-     - 706.5 / 39.8
      - 40.5 / 190.6
      - 741.3 / 28.4
+     - 47.7 / 177.4
+     - 788.1 / 13.9
    * - ``port_floor*``
      - lane_pair_1
      - 33 to 220
-     - 32.1 / 149.4
-     - 646.3 / 45.0
      - 43.7 / 192.4
      - 728.2 / 32.6
+     - 49.0 / 182.2
+     - 765.4 / 13.1
    * - ``port_floor*``
      - lane_pair_2
      - 33 to 220
-     - 29.6 / 151.0
-     - 675.7 / 42.8
      - 43.6 / 191.1
      - 697.6 / 42.5
+     - 47.6 / 177.2
+     - 783.9 / 16.2
    * - ``port_floor*``
      - lane_pair_3
      - 33 to 220
-     - 28.7 / 151.6
-     - 703.3 / 39.7
      - 41.0 / 195.0
      - 725.7 / 33.5
+     - 47.5 / 177.9
+     - 781.9 / 16.7
    * - ``vrd_*``
      - lane_pair_0
      - 28 to 240
-     - 30.2 / 143.0
-     - 415.7 / 41.2
      - 38.7 / 175.6
      - 466.8 / 41.7
+     - 47.9 / 182.9
+     - 509.0 / 29.4
    * - ``vrd_*``
      - lane_pair_1
      - 28 to 240
-     - 27.6 / 151.8
-     - 370.3 / 50.7
      - 39.3 / 177.5
      - 495.8 / 40.8
+     - 48.9 / 176.5
+     - 491.8 / 25.2
    * - ``vrd_*``
      - lane_pair_2
      - 28 to 240
-     - 26.7 / 149.8
-     - 392.5 / 43.6
      - 40.0 / 176.5
      - 455.9 / 42.1
+     - 48.9 / 181.8
+     - 505.5 / 31.5
    * - ``vrd_*``
      - lane_pair_3
      - 28 to 240
-     - 28.8 / 143.6
-     - 400.0 / 41.5
      - 37.8 / 174.0
      - 415.1 / 46.8
+     - 47.8 / 175.4
+     - 491.8 / 32.7
    * - ``evt_*``
      - lane_pair_0
-     - 43 to 280
-     - 36.7 / 176.6
-     - 436.7 / 71.6
+     - 63 to 280
      - 55.7 / 194.2
      - 550.7 / 46.9
+     - 76.0 / 259.1
+     - 538.1 / 50.9
    * - ``evt_*``
      - lane_pair_1
-     - 43 to 280
-     - 36.8 / 176.4
-     - 494.6 / 37.8
+     - 63 to 280
      - 52.4 / 194.4
      - 657.7 / 39.5
+     - 76.0 / 258.7
+     - 638.7 / 58.2
    * - ``evt_*``
      - lane_pair_2
-     - 43 to 280
-     - 36.8 / 176.2
-     - 444.3 / 54.7
+     - 63 to 280
      - 52.3 / 194.4
      - 606.4 / 50.3
+     - 76.7 / 256.6
+     - 557.6 / 57.0
    * - ``evt_*``
      - lane_pair_3
-     - 43 to 280
-     - 36.6 / 176.6
-     - 478.7 / 63.7
+     - 63 to 280
      - 51.9 / 194.0
      - 473.5 / 50.3
+     - 76.8 / 252.4
+     - 446.5 / 58.2
    * - ``bus_in*``
      - lane_pair_0
      - 30 to 820
-     - 7.8 / 741.3
-     - 97.8 / 22.8
      - 55.1 / 774.2
      - 62.8 / 47.1
+     - 64.3 / 748.8
+     - 92.1 / 31.9
    * - ``bus_in*``
      - lane_pair_1
      - 30 to 820
-     - 32.4 / 341.7
-     - 491.1 / 50.8
      - 60.0 / 283.8
      - 584.3 / 68.1
+     - 74.0 / 288.0
+     - 578.9 / 64.6
    * - ``bus_in*``
      - lane_pair_2
      - 30 to 820
-     - 28.7 / 353.7
-     - 477.4 / 42.1
      - 57.6 / 285.6
      - 573.3 / 60.1
+     - 73.9 / 285.6
+     - 570.5 / 57.7
    * - ``bus_in*``
      - lane_pair_3
      - 30 to 820
-     - 21.8 / 359.1
-     - 470.5 / 39.8
      - 53.4 / 281.9
      - 586.3 / 61.1
+     - 71.7 / 284.1
+     - 582.6 / 62.3
    * - ``bus_out*``
      - lane_pair_0
-     - 28 to 350
-     - 25.4 / 229.4
-     - 491.1 / 50.8
+     - 60 to 350
      - 58.2 / 286.0
      - 584.3 / 68.1
+     - 72.2 / 334.8
+     - 578.9 / 64.6
    * - ``bus_out*``
      - lane_pair_1
-     - 28 to 350
-     - 26.0 / 229.3
-     - 477.4 / 42.1
+     - 60 to 350
      - 58.4 / 286.3
      - 573.3 / 60.1
+     - 72.3 / 334.7
+     - 570.5 / 57.7
    * - ``bus_out*``
      - lane_pair_2
-     - 28 to 350
-     - 25.8 / 229.1
-     - 470.5 / 39.8
+     - 60 to 350
      - 58.3 / 286.2
      - 586.3 / 61.1
+     - 72.3 / 334.2
+     - 582.6 / 62.3
    * - ``bus_out*``
      - lane_pair_3
-     - 28 to 350
-     - 23.7 / 232.7
-     - 136.0 / 53.9
+     - 60 to 350
      - 56.5 / 294.5
      - 141.0 / 88.7
+     - 69.4 / 332.2
+     - 137.6 / 83.5
    * - ``scan_in*``
      - lane_pair_0
      - 0 to 790
-     - 43.5 / 677.3
-     - 89.9 / 71.6
      - 61.1 / 734.2
      - 83.4 / 80.2
+     - 77.3 / 671.8
+     - 123.7 / 78.2
    * - ``scan_in*``
      - lane_pair_1
      - 0 to 790
-     - 19.1 / 617.6
-     - 166.3 / 55.6
      - 14.0 / 619.5
      - 196.8 / 35.6
+     - 43.1 / 613.4
+     - 175.6 / 47.1
    * - ``scan_in*``
      - lane_pair_2
      - 0 to 790
-     - 15.3 / 632.1
-     - 133.1 / 42.0
      - 15.9 / 589.8
      - 216.4 / 35.6
+     - 28.0 / 566.5
+     - 223.1 / 30.8
    * - ``scan_in*``
      - lane_pair_3
      - 0 to 790
-     - 40.1 / 726.1
-     - 38.6 / 65.8
      - 52.1 / 738.6
      - 84.7 / 73.8
+     - 53.2 / 660.6
+     - 131.1 / 55.9
    * - ``scan_en``
      - lane_pair_0
      - - to -
@@ -498,74 +503,74 @@ both runs. Every arrival after the rebudget lies inside its window, and
      - - / -
    * - ``scan_out*``
      - lane_pair_0
-     - 63 to 360
-     - 52.1 / 237.4
-     - 137.3 / 125.8
+     - 28 to 360
      - 88.2 / 321.6
      - 98.3 / 143.2
+     - 56.1 / 285.3
+     - 136.2 / 132.1
    * - ``scan_out*``
      - lane_pair_1
-     - 63 to 360
-     - 51.1 / 240.6
-     - 138.9 / 112.9
+     - 28 to 360
      - 89.1 / 319.2
      - 88.6 / 137.5
+     - 57.0 / 280.7
+     - 151.6 / 92.2
    * - ``scan_out*``
      - lane_pair_2
-     - 63 to 360
-     - 53.9 / 241.0
-     - 140.1 / 103.8
+     - 28 to 360
      - 89.5 / 321.2
      - 109.0 / 127.2
+     - 56.8 / 290.2
+     - 166.6 / 90.0
    * - ``scan_out*``
      - lane_pair_3
-     - 63 to 360
-     - 52.4 / 237.8
-     - 120.1 / 127.2
+     - 28 to 360
      - 89.6 / 318.3
      - 81.2 / 150.0
+     - 57.1 / 291.1
+     - 147.1 / 128.3
    * - ``core_rst``
      - statistics
-     - 105 to 500
-     - 118.5 / 356.0
-     - 461.7 / 142.5
+     - 10 to 500
      - 137.0 / 393.1
      - 474.7 / 145.4
+     - 130.3 / 304.3
+     - 499.4 / 136.5
    * - ``evt_*``
      - statistics
-     - 40 to 280
-     - 29.3 / 282.0
-     - 436.7 / 37.8
+     - 33 to 320
      - 48.9 / 199.7
      - 473.5 / 39.5
+     - 77.8 / 202.1
+     - 446.5 / 50.9
    * - ``cnt_req_*``
      - statistics
-     - 45 to 490
-     - 61.0 / 356.3
-     - 451.2 / 72.1
+     - 15 to 490
      - 62.6 / 343.5
      - 527.6 / 64.0
+     - 77.5 / 367.5
+     - 375.1 / 67.6
    * - ``cnt_rsp_*``
      - statistics
      - 33 to 220
-     - 28.7 / 178.3
-     - 268.4 / 108.2
      - 52.3 / 210.2
      - 305.9 / 94.7
+     - 52.2 / 169.5
+     - 186.5 / 79.0
    * - ``stats_ready``
      - statistics
      - 28 to 190
-     - 34.0 / 143.3
-     - 573.9 / 109.1
      - 44.5 / 158.0
      - 518.3 / 125.0
+     - 51.8 / 167.4
+     - 618.7 / 83.3
    * - ``scan_in*``
      - statistics
      - 0 to 770
-     - 34.5 / 655.9
-     - 89.1 / 79.0
      - 51.3 / 669.7
      - 137.0 / 79.0
+     - 67.5 / 652.0
+     - 158.9 / 72.8
    * - ``scan_en``
      - statistics
      - - to -
@@ -575,14 +580,14 @@ both runs. Every arrival after the rebudget lies inside its window, and
      - - / -
    * - ``scan_out*``
      - statistics
-     - 48 to 340
-     - 43.7 / 257.6
-     - 144.1 / 136.7
+     - 28 to 340
      - 81.9 / 288.9
      - 91.5 / 148.2
+     - 97.8 / 299.0
+     - 116.9 / 136.9
 
 The full tables, with the worst setup path through each group at every
-corner and mode, are in ``runs/impairment_engine_flat_timing_fourth.txt``.
+corner and mode, are in ``runs/impairment_engine_flat_timing_fifth.txt``.
 
 8. Scan
 =======

@@ -306,6 +306,39 @@ they are estimates. n/a marks a figure that the stage does not give.
      - 0
      - 3613
      - 27,694
+   * - G2
+     - 35cf182
+     - lane_pair
+     - C7's layout, whole sign-off PASS with --record
+     - +21.6
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 3372
+     - 20,637
+   * - G2
+     - 35cf182
+     - statistics
+     - C7's layout, whole sign-off PASS with --record
+     - +27.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 1884
+     - 11,798
+   * - G2
+     - 35cf182
+     - impairment_engine
+     - C7's layout, whole sign-off PASS with --record
+     - +25.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3519
+     - 26,052
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept
@@ -354,13 +387,19 @@ Record                                Decision
                                       flat timing at every port
 ``signoff_make_second.txt``           ``make signoff`` of release 1.0 from a clean
                                       checkout, against the release bars
+``delay_cells_first.rst``             runs C1 to C7: every delay cell of release 1.0
+                                      classified, hold repaired only where it misses,
+                                      and the chained budgets
 ===================================== ======================================================
 
 Each routed level also has the excerpts of its sign-off reports
 (``NAME_signoff_first.txt``, ``NAME_signoff_third.txt``), and the top has
 the flat timing tables (``impairment_engine_flat_timing_first.txt``,
-``impairment_engine_flat_timing_third.txt`` and, for the final layouts with
-every instance's budgets before and after the rebudget,
-``impairment_engine_flat_timing_fourth.txt``). The layout runs B1 and A1 to
-A8 were made from the working tree between commits f5c9485 and 7ff3119, and
-their figures are in ``closure_first.rst``.
+``impairment_engine_flat_timing_third.txt``, for release 1.0's layouts with
+every instance's budgets before and after the rebudget
+``impairment_engine_flat_timing_fourth.txt``, and for release 1.1's layouts
+against release 1.0's ``impairment_engine_flat_timing_fifth.txt``). The
+layout runs B1 and A1 to A8 were made from the working tree between commits
+f5c9485 and 7ff3119, and their figures are in ``closure_first.rst``. The
+layout runs C1 to C7 were made from the working tree between commits
+190a4f0 and 35cf182, and their figures are in ``delay_cells_first.rst``.
