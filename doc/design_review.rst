@@ -189,8 +189,10 @@ and signed off again.
      - Closed in release 1.1. The budgets are chained (plan, section 9.1):
        ``bus_out`` may change no earlier than 60 ps, and ``bus_in`` counts on
        30 ps, which leaves the 30 ps that section 8.6 allows between two
-       instances. Each lane pair holds ``bus_out``'s minimum with its own hold
-       repair, which needed no delay cell on those paths.
+       instances. Each lane pair holds ``bus_out``'s minimum with its own
+       sign-off. No path to ``bus_out`` needs a delay cell for it; 12 stand
+       there from the repair on the global routes, and those paths hold by
+       12.8 ps or more without them.
      - Release 1.0 (run F2) held by measurement alone. Release 1.1: the
        lane pair's sign-off holds the window, and flat timing reads every
        instance inside it (run C6).

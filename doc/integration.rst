@@ -43,15 +43,16 @@ abstract obstructs M1 to M7 over the whole block.
 
 The block takes two clocks, listed in the following table with the
 insertion delay from the pin to the mean of the registers, at slow and
-fast by the clock report on the extracted final layout (run A8), and at
-typical for ``clk`` by the top's typical timing view (run F2). The typical
-corner of ``axi_clk`` was not measured.
+fast by the clock report on the extracted final layout (run F3), and at
+typical for ``clk`` by the top's typical timing view (run F3, the mean over
+the ``clk`` and ``axi_clk`` registers together). The typical corner of
+``axi_clk`` was not measured alone.
 
 =========== ========== ========= ==================================== ======================
 Pin         Function   Shift     Insertion delay, slow / typ. / fast   Registers
 =========== ========== ========= ==================================== ======================
-``clk``     1.0 GHz    100 MHz   313.9 / 230.6 / 182.9 ps             top, both partitions
-``axi_clk`` 500 MHz    100 MHz   340.7 / - / 183.8 ps                 AXI slave in the top
+``clk``     1.0 GHz    100 MHz   360.2 / 264.5 / 209.9 ps             top, both partitions
+``axi_clk`` 500 MHz    100 MHz   379.4 / - / 204.0 ps                 AXI slave in the top
 =========== ========== ========= ==================================== ======================
 
 ``axi_clk`` must be divided from the core clock by the chip's clock
@@ -63,9 +64,10 @@ has no synchronizer on them, so a larger skew or a different phase breaks it.
 Both clocks must run while either reset is asserted. In shift mode both pins
 carry the 100 MHz shift clock. Inside the block the partitions' registers
 arrive within 10 ps of the mean of the top's ``clk`` registers at both
-corners (-0.1 to +8.4 ps at slow, +1.3 to +7.6 ps at fast), and the
-``axi_clk`` registers 26.8 ps (slow) and 0.9 ps (fast) after the ``clk``
-registers, which the timing of every path between the two clocks includes.
+corners (-1.8 to +0.6 ps at slow, -1.4 to +0.3 ps at fast), and the
+``axi_clk`` registers 19.2 ps after (slow) and 5.9 ps before (fast) the
+``clk`` registers, which the timing of every path between the two clocks
+includes.
 
 4. Resets
 =========
@@ -130,8 +132,8 @@ has one register stage in each of the four lane pairs and no other flop, and
 these registers have no reset and no enable. The bus therefore runs during
 either reset, and ``bus_out`` is unknown for four cycles after power-up and
 after a scan shift. At the north port each bit passes its port buffer and
-about 50 ps of delay cells (fast corner), which hold it to lane pair 0's
-hold budget. Between lane pairs each bit runs from a buffer at one lane
+two delay cells (median), about 43 ps at the fast corner, which hold it to
+lane pair 0's hold budget of 30 ps and the top's padding margin of 10 ps. Between lane pairs each bit runs from a buffer at one lane
 pair's ``bus_out`` pin to the buffer at the next one's ``bus_in`` pin,
 across the channel, with no cell between.
 
@@ -617,7 +619,7 @@ The block's supply pins are its M8 and M9 straps (section 2), and the
 chip's bumps must feed every M9 pair. The power of each level on the
 testbench's workload run (typical corner, activity from the RTL simulation
 without cell delays, so glitch power is left out) and its static IR drop,
-both by the sign-off command, are given in the following table (run G1).
+both by the sign-off command, are given in the following table (run F3).
 The memories count with the specification's 3 mW per 256x128 and 1.5 mW
 per smaller macro, so these figures are estimates. The drop of each level
 is taken with its own supply pins as ideal feeds: the partitions' M6 pins,
@@ -626,16 +628,16 @@ and the top's M9 straps.
 =============== ========== ============ ========================= ============
 Level           Instances  Power each   IR drop, VDD / VSS        Share
 =============== ========== ============ ========================= ============
-lane pair       4          41.6 mW      0.75% / 0.39%             1%
-statistics      1          51.1 mW      0.50% / 0.50%             1%
-top             1          230.2 mW     1.08% / 0.95%             2%
+lane pair       4          41.3 mW      0.73% / 0.50%             1%
+statistics      1          51.1 mW      0.52% / 0.48%             1%
+top             1          228.5 mW     1.07% / 0.94%             2%
 =============== ========== ============ ========================= ============
 
-The top's 230.2 mW counts each partition with the power of its own run,
-and 217.5 mW of it is the memories' specified power. The top's drop is
+The top's 228.5 mW counts each partition with the power of its own run,
+and 216.2 mW of it is the partitions' own. The top's drop is
 worst over lane pairs 0 and 1, whose current it carries from M9 through M8
-and M7. The drops of the top and of the worst partition add to 1.83% on VDD
-and 1.45% on VSS, within the 3% per rail of the specification, which the
+and M7. The drops of the top and of the worst partition add to 1.80% on VDD
+and 1.44% on VSS, within the 3% per rail of the specification, which the
 IR split check holds. The drop along M9 from the chip's bumps to the
 block's straps comes on top and is the chip's to keep within the rest.
 
@@ -680,7 +682,9 @@ The sign-off command ran whole on each level, and the project's own checks
 ran on the routed layouts: scan shift through all 24 chains, the four-state
 reset simulation, flat timing with every partition instance held to its
 budgets, the clock report, the top's views against flat timing, and the
-SLVT share, utilization, channel widths and IR split. The typical corner
+SLVT share, utilization, channel widths and IR split. Every delay cell of
+the final layouts was classified by the hold path that it protects
+(``runs/delay_cells_first.rst``). The typical corner
 was timed only in the views. The memories' timing and power are the kit's
 typical-only models with the specification's power figures, so every
 timing and power figure through them is an estimate. The block's GDS holds

@@ -613,6 +613,21 @@ left for logic and wire                    about 850
 The read cycle before that register has 218 ps (240 ps derated) of macro
 clock-to-output, which leaves about 700 ps for the wire to the register.
 
+9.3 Hold margins
+----------------
+
+Every level repairs hold on its global routes only where the estimates
+show a miss of more than 4 ps (the top: to a margin of 4 ps there), and
+then to a margin of 4 ps on its extracted routes after detailed routing,
+with the delay cells routed as an ECO. The margin covers the difference
+between the flow's extraction and sign-off's: on the layouts of run C7
+sign-off read the lane pair's hold 2.2 ps and statistics' 1.1 ps below the
+flow's final figure, and the top's 1.4 ps above it. The tree is built
+without hold repair, because placement estimates put delay cells on paths
+that hold once routed. The router's repair also pads ends that meet hold
+by a little at any margin of 0 or more, so the margin is added to the hold
+uncertainty while it runs and the repair aims just under 0.
+
 10. Test
 ========
 

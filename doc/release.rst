@@ -1,9 +1,115 @@
 =====================================
-Headsail-IMP release 1.0
+Headsail-IMP releases
 =====================================
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+Release 1.1 is release 1.0's design with the hold delay cells removed at
+their cause and the partitions' port budgets chained between the levels.
+The RTL, testbench, outline, floorplan and power grid are those of release
+1.0 (RTL frozen at commit 34bb9e3). It was signed off by ``make signoff
+SIGNOFF_RELEASE=1`` on a clean checkout of commit 96a0c3c, in which the
+sign-off command ran whole at every level against its release bars and
+ended SIGNOFF PASS, and the project's own checks passed
+(``runs/signoff_make_third.txt``, run F3).
+
+1.1 Changes from release 1.0
+----------------------------
+
+The changes are listed in the following table with their reasons. The run
+record is ``runs/delay_cells_first.rst``.
+
+============================== =============================================== ==============================================
+Change                         Reason                                          Effect
+============================== =============================================== ==============================================
+hold repair only on routed     repair at the tree and at 10 or 20 ps margins   delay cells 20,585 to 8,200, placed cells
+wires, to 4 ps, without        on estimates, and the router's padding of       132,667 to 120,398
+padding met ends               ends that meet hold, put 11,556 cells on paths
+                               that hold without them
+port budgets chained between   the windows of facing pins left no room for     each boundary holds by the budgets alone
+the levels (plan, 9.1)         the clock offset between instances (DR-13,      (DR-13, DR-14 and DR-16 closed)
+                               DR-14, DR-16)
+input minima from each         minima taken from flat arrivals made the top    the top's cells in front of inputs that its
+partition's own need           pad ``core_rst`` to 95 ps and ``cnt_req_*`` to  logic drives fall from 393 to 246
+                               55 ps
+flat timing in the frames of   the midway mean read outputs up to 5 ps early   every instance inside its windows
+the partitions' constraints    against the windows that their partitions hold
+the top's ECO reads its        the ECO saw the ``axi_clk`` tree 10 ps early    hold on the crossing 1.2 to 5.4 ps (flat)
+extraction back by corner      and left the crossing at 1.2 ps
+============================== =============================================== ==============================================
+
+1.2 Results beside release 1.0
+------------------------------
+
+The figures of both releases are given in the following table, each from
+its release run (F2 and F3).
+
+=============================== ============================ ============================
+Figure                          Release 1.0 (F2)             Release 1.1 (F3)
+=============================== ============================ ============================
+setup, slow (lane pair, stats,  +7.1 / +25.7 / +22.1 ps      +21.6 / +27.7 / +25.2 ps
+top)
+hold (same)                     +8.9 / +10.9 / +16.3 ps      +3.2 / +4.7 / +9.7 ps
+flat timing, setup / hold       +20.7 / +9.5 ps              +14.9 / +5.4 ps
+delay cells (block)             20,585                       8,200
+placed cells (block)            132,667                      120,398
+power on the workload (top)     230.2 mW                     228.5 mW
+partitions from the top's mean  -0.1 to +8.4 ps (slow)       -1.8 to +0.6 ps (slow)
+``clk`` insertion, slow / fast  313.9 / 182.9 ps             360.2 / 209.9 ps
+=============================== ============================ ============================
+
+1.3 Checks and results
+----------------------
+
+The checks of run F3 are given in the following table. The hand-off views
+are those of section 2.1, built from release 1.1's files, and the flat
+timing record of the final layouts is
+``runs/impairment_engine_flat_timing_fifth.txt``.
+
+=============================== ================ ============================================ ======
+Check                           Levels           Result                                       Run
+=============================== ================ ============================================ ======
+sign-off command, release bars  every level      SIGNOFF PASS, 28 / 28 / 30 checks passed,    F3
+                                                 nothing open
+setup, slow corner              lane pair,       +21.6 / +27.7 / +25.2 ps                     F3
+                                statistics, top
+hold, every corner              same             +3.2 / +4.7 / +9.7 ps                        F3
+bench workload                  top              333.3 Mpps lowest port, 10 cycles latency    F3
+coverage, lines and branches    top              98.6% and 98.2%                              F3
+mutants, all and control        every level      29/30, 18/20 (top); 28/30, 16/20 (lane       F3
+                                                 pair); 27/30, 18/20 (statistics)
+static IR drop, sum per rail    block            1.80% VDD, 1.44% VSS of 3%                   F3
+power on the workload           top              228.5 mW (estimate, memories as specified)   F3
+die area goal                   top              95,848 um2, 218.592 x 438.480 um             F3
+scan shift simulation           every level      24 chains, longest 1,447 flops               F3
+four-state reset simulation     RTL, netlists    no control output unknown                    F3
+flat timing                     block            +14.9 ps setup, +5.4 ps hold, every          F3
+                                                 instance inside its budgets
+clock report                    every level      partitions -1.8 to +0.6 ps (slow) and -1.4   F3
+                                                 to +0.3 ps (fast) from the top's mean
+top views against flat timing   top              no port group stated less than flat          F3
+SLVT share                      block            4.6% (limit 28%)                             F3
+utilization at start            partitions       53.7% and 52.0% (targets 54% and 52%)        F3
+channel widths                  top              6.48 um (limit 12 um)                        F3
+=============================== ================ ============================================ ======
+
+The record of run F3 is ``runs/signoff_make_third.txt``.
+
+1.4 Not checked
+---------------
+
+Everything listed in section 2.3 still holds for release 1.1 but its last
+item, which the chained budgets close. In addition:
+
+* 2,654 of the 8,200 delay cells stand on paths that hold without them
+  (``runs/delay_cells_first.rst``, section 7).
+* The delay cells of the final layouts are classified against each level's
+  own constraints and, at the top, in flat timing, with the estimate that
+  a path without its delay cells loses their delay and nothing else.
+
+2. Release 1.0
+==============
 
 Release 1.0 of Headsail-IMP is the impairment engine ``impairment_engine``
 as one hard block for chip integration: the RTL and its testbench, the
@@ -44,8 +150,8 @@ block, and the lane pair's one budget set with its flat slacks at every
 instance. The flat timing record of the final layouts is
 ``runs/impairment_engine_flat_timing_fourth.txt``.
 
-3. Checks and results
-=====================
+2.2 Checks and results
+----------------------
 
 The checks of run F2 are given in the following table.
 
@@ -81,8 +187,8 @@ The record of run F2 is ``runs/signoff_make_second.txt``. CI ran on a
 clean clone of commit bdb4826, which adds the coverage check to CI and
 changes no design or flow file, with an empty HOME, in 512 s.
 
-4. Not checked
-==============
+2.3 Not checked
+---------------
 
 The following were not checked, or were checked only in part:
 

@@ -2,9 +2,9 @@
 .. delay_cells_first.rst : delay cells by cause, and their removal
 .. ============================================================================
 
-==========================================================
-Runs C1 to C7: delay cells at their cause, chained budgets
-==========================================================
+=====================================================================
+Runs C1 to C7, D1 and D2: delay cells at their cause, chained budgets
+=====================================================================
 
 Release 1.0 (run F2) held 20,585 delay cells, 15.5% of its 132,667 placed
 cells. These runs classify every one of them by the hold path that it
@@ -175,6 +175,10 @@ C6   review fixes: 30 ps offset, ``scan_out`` shift   lane pair    495     14.2 
 C6                                                    statistics   633     19.7     5.8    final
 C6                                                    top          5,520   20.9     -0.3   repair on unread extraction
 C7   extraction read back by corner in the top's ECO  top          5,587   20.8     8.3    final
+D1   global-route repair only beyond 10 ps            lane pair    446     20.6     3.6    discarded
+D1                                                    statistics   574     17.5     5.8    discarded
+D2   no hold repair on the global routes              lane pair    151     27.7     3.8    310 hold buffers, discarded
+D2                                                    statistics   311     9.5      5.8    682 hold buffers, discarded
 ==== ================================================ ============ ======= ======== ====== =====================================
 
 In C3 the global routes read the ``bus_in`` paths up to 8 ps shorter than
@@ -190,6 +194,18 @@ earlier (offset 7.9 ps) than the final stage did (18.3 ps), so its hold
 repair found nothing to do. C7 reads the extraction back by corner there
 as the final stage does; both stages then read an offset of 18.8 ps, and
 the repair added 25 delay cells.
+
+D1 and D2, on a copy of C7's sources after its sign-off, tried to leave
+the cells on paths that hold once routed out of the partitions. With a
+global-route margin of -10 ps the repair there still found 242 of the
+lane pair's ends short, most of them ``bus_in`` bits to the station, whose
+clock the estimates read later than extraction does, and 49 fewer cells
+stayed. With no repair on the global routes, the repair on the extracted
+routes, with its cells routed in one ECO, met hold with 287 BUFx2 and 23
+BUFx4 in the lane pair (682 buffers in statistics) in place of delay cells,
+and the placed cells did not fall (20,634 against 20,637 in the lane pair,
+12,095 against 11,798 in statistics). Both were discarded, and the tops
+that would follow them were not built.
 
 4. Cells before and after
 =========================

@@ -339,6 +339,39 @@ they are estimates. n/a marks a figure that the stage does not give.
      - 0
      - 3519
      - 26,052
+   * - F3
+     - 96a0c3c
+     - lane_pair
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout, whole sign-off PASS against the release bars
+     - +21.6
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 3372
+     - 20,637
+   * - F3
+     - 96a0c3c
+     - statistics
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout, whole sign-off PASS against the release bars
+     - +27.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 1884
+     - 11,798
+   * - F3
+     - 96a0c3c
+     - impairment_engine
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout, whole sign-off PASS against the release bars
+     - +25.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3519
+     - 26,052
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept
@@ -387,9 +420,11 @@ Record                                Decision
                                       flat timing at every port
 ``signoff_make_second.txt``           ``make signoff`` of release 1.0 from a clean
                                       checkout, against the release bars
-``delay_cells_first.rst``             runs C1 to C7: every delay cell of release 1.0
-                                      classified, hold repaired only where it misses,
-                                      and the chained budgets
+``delay_cells_first.rst``             runs C1 to C7, D1 and D2: every delay cell of
+                                      release 1.0 classified, hold repaired only where
+                                      it misses, and the chained budgets
+``signoff_make_third.txt``            ``make signoff`` of release 1.1 from a clean
+                                      checkout, against the release bars
 ===================================== ======================================================
 
 Each routed level also has the excerpts of its sign-off reports
@@ -402,4 +437,6 @@ against release 1.0's ``impairment_engine_flat_timing_fifth.txt``). The
 layout runs B1 and A1 to A8 were made from the working tree between commits
 f5c9485 and 7ff3119, and their figures are in ``closure_first.rst``. The
 layout runs C1 to C7 were made from the working tree between commits
-190a4f0 and 35cf182, and their figures are in ``delay_cells_first.rst``.
+190a4f0 and 35cf182, and D1 and D2 from commit 96a0c3c with the changes to
+the partitions' hold repair that ``delay_cells_first.rst`` gives, which
+were not kept. Their figures are in that record.
