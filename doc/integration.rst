@@ -133,9 +133,10 @@ these registers have no reset and no enable. The bus therefore runs during
 either reset, and ``bus_out`` is unknown for four cycles after power-up and
 after a scan shift. At the north port each bit passes its port buffer and
 two delay cells (median), about 43 ps at the fast corner, which hold it to
-lane pair 0's hold budget of 30 ps and the top's padding margin of 10 ps. Between lane pairs each bit runs from a buffer at one lane
-pair's ``bus_out`` pin to the buffer at the next one's ``bus_in`` pin,
-across the channel, with no cell between.
+lane pair 0's hold budget of 30 ps and the top's padding margin of 10 ps.
+Between lane pairs each bit runs from a buffer at one lane pair's
+``bus_out`` pin to the buffer at the next one's ``bus_in`` pin, across the
+channel, with no cell between.
 
 7. Partition budgets
 ====================

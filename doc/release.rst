@@ -92,9 +92,12 @@ top views against flat timing   top              no port group stated less than 
 SLVT share                      block            4.6% (limit 28%)                             F3
 utilization at start            partitions       53.7% and 52.0% (targets 54% and 52%)        F3
 channel widths                  top              6.48 um (limit 12 um)                        F3
+continuous integration          every level      10 passed, 0 failed                          CI
 =============================== ================ ============================================ ======
 
-The record of run F3 is ``runs/signoff_make_third.txt``.
+The record of run F3 is ``runs/signoff_make_third.txt``. CI ran on a clean
+clone of commit 32ba10e, which changes only documents, records and the
+tool notes after 96a0c3c, with an empty HOME, in 494 s.
 
 1.4 Not checked
 ---------------
