@@ -297,7 +297,7 @@ partitions' constraints before the layouts of run C6.
      - low
      - Statistics' ``evt_*`` minimum of 33 ps broke the plan's rule of
        rounding to 5 ps, and the ``evt_*`` boundary held only because of it.
-     - The rule sets each input's minimum 2 to 6 ps above the partition's
+     - The rule sets each input's minimum up to 9 ps above the partition's
        own need, with no rounding, and the ``evt_*`` output minimum follows
        from it.
      - The plan, section 9.1, and the port table of run C6.

@@ -491,9 +491,9 @@ between, and is taken as 0 to 10 ps.
 
 The windows are derived in three steps.
 
-1. Each input's minimum lies 2 to 6 ps above the earliest arrival that
+1. Each input's minimum lies up to 9 ps above the earliest arrival that
    its registers hold without a delay cell, at the slow and the fast
-   corner. That arrival follows from the buffer at the pin, the wire to the
+   corner, as the routed partitions of runs C2 and C3 gave it. That arrival follows from the buffer at the pin, the wire to the
    register, its hold time and the OCV of the partition's own tree, which
    the partition's timing takes in full, since an input is launched by an
    ideal clock. It is read from the routed partition by
@@ -521,7 +521,7 @@ In shift an input's maximum is the top's 2.0 ns, or the flat arrival with
 a margin where the top's ports feed the pin. An output that feeds another
 partition gets that input's maximum less the channel and the offset, and
 ``scan_out``, which feeds the top's scan-out ports, gets 2,500 ps, which
-leaves the top 480 ps to carry it to the port within the 2.0 ns budget.
+leaves the top 470 ps to carry it to the port within the 2.0 ns budget.
 The maxima of the inputs that the top drives keep release 1.0's margin of
 100 ps over the top's latest flat arrival, and flat timing checks them.
 
@@ -534,6 +534,7 @@ two of its instances. At the edges it would cut the delay that the top
 puts at the north port, take as much from lane pair 0's setup against the
 north port's 550 ps, and move lane pair 3's earliest change at the south
 port earlier by as much.
+
 The memories' clock pins stay on the register tree too: clocking them
 earlier would take the same time from the write-data paths of the update
 loops, whose setup slack at the slow corner was 21 to 53 ps in release 1.0,

@@ -133,12 +133,14 @@ pads no end that already meets the margin (``repair_hold`` in
 -----------
 
 The port budgets are chained between the levels (the plan, section 9.1):
-every input's minimum lies 2 to 6 ps above its partition's own need,
+every input's minimum lies up to 9 ps above its partition's own need,
 every output that feeds another partition guarantees that minimum plus the
 channel and the 30 ps clock offset allowed between instances, and the
-shift maxima follow the inputs that the outputs feed. The inputs that the
-top drives fall from 20 to 105 ps to 10 to 33 ps, so the top's padding
-shrinks with them. A reader with the requirements and the plan alone
+shift maxima follow the inputs that the outputs feed. The minima of the
+inputs that the top drives move from 20 to 105 ps to 10 to 25 ps:
+``core_rst`` falls from 85 and 105 ps to 20 and 10 ps and ``cnt_req_*``
+from 45 to 15 ps, while ``acc_*`` and ``tw_*`` rise by 5 ps to the lane
+pair's own need and a few ps, so the top's padding shrinks with them. A reader with the requirements and the plan alone
 reviewed the chaining before run C6 (``doc/design_review.rst``, DR-18 to
 DR-22), and its five findings were fixed first.
 
