@@ -320,8 +320,9 @@ hold (fast, ``func``), with every instance inside its windows.
   corrected (section 2.3), and the same layouts then read every group
   inside.
 * ``make delay-cells`` of run C7 stopped at its table, because the recipe
-  listed the port tables among the cell tables; the recipe was corrected,
-  and the table above was made by the same command line on the same files.
+  listed the port tables among the cell tables. The recipe was corrected,
+  and the corrected target, run whole again on the same layouts from commit
+  c6b3b2b, gave the table of section 5 unchanged.
 * 2,654 of the 8,200 delay cells stand on paths that hold without them,
   2,236 of them by 4 ps or more, the final margin: the repair on the global
   routes placed them where its estimates read the paths shorter than
