@@ -154,29 +154,24 @@ proc axi_clock_offset {corner axi_pins exchange_pins} {
 
 # The axi_clk tree serves a few hundred registers and comes out far earlier
 # than the clk tree, which also waits for the partitions' insertion delay.
-# Buffers in front of its root delay it until its registers meet the clk
-# registers that they exchange data with, at the slow corner. A buffer that
-# would overshoot by more than the miss it cures is not added.
-proc balance_axi_clock {tolerance buffer_cell most} {
+# Buffers of the clk tree's own cell in front of its root delay it until its
+# registers are no earlier than the clk registers that they exchange data
+# with, at the slow corner. Both clocks then reach those registers through
+# cells of one kind, so the offset keeps its sign at the fast corner.
+proc balance_axi_clock {buffer_cell most} {
     set axi_pins [register_clock_pins axi_clk]
     set exchange_pins [exchange_clock_pins]
     set port_net [get_nets -of_objects [get_ports axi_clk]]
     set added 0
-    set step 0.0
     set offset [axi_clock_offset slow $axi_pins $exchange_pins]
-    while {$offset < -$tolerance && $added < $most} {
-        if {$added > 0 && $offset + $step > -$offset} {
-            break
-        }
+    while {$offset < 0 && $added < $most} {
         insert_buffer -net $port_net -buffer_cell $buffer_cell -buffer_name axi_clock_delay -net_name axi_clock_delay
         incr added
         estimate_parasitics -placement
-        set before $offset
         set offset [axi_clock_offset slow $axi_pins $exchange_pins]
-        set step [expr {$offset - $before}]
     }
     puts [format "clock tree: axi_clk delayed by %d buffers, offset %.1f ps" $added $offset]
-    if {$added == $most && $offset < -$tolerance} {
+    if {$offset < 0} {
         error "clock tree: axi_clk still $offset ps ahead of its exchange registers"
     }
 }
@@ -249,4 +244,108 @@ proc size_partition_clock_drivers {cells parasitics} {
         puts [format "clock tree: %s driven by %s, offset %.1f ps, %.1f before" $name $best_cell $best $before]
     }
     if {$parasitics ne ""} { estimate_parasitics $parasitics }
+}
+
+# Whether a clock net's fanout reaches a partition's clock pin
+proc clock_net_reaches_partition {net memo_name} {
+    upvar $memo_name memo
+    set key [$net getName]
+    if {[info exists memo($key)]} {
+        return $memo($key)
+    }
+    set reached 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set reached 1
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"
+            && [clock_net_reaches_partition [$output getNet] memo]} {
+            set reached 1
+        }
+    }
+    set memo($key) $reached
+    return $reached
+}
+
+# Buffers of the clk tree that lead to the top's own registers alone, fed
+# from a net that also leads to a partition
+proc register_branch_buffers {} {
+    set block [ord::get_db_block]
+    set branches {}
+    set queue [list [[$block findBTerm clk] getNet]]
+    array set memo {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set output [$inst findITerm Y]
+            if {[$iterm isOutputSignal] || $output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set next [$output getNet]
+            if {$next eq "NULL"} {
+                continue
+            }
+            if {[clock_net_reaches_partition $next memo]} {
+                lappend queue $next
+            } else {
+                lappend branches $inst
+            }
+        }
+    }
+    return $branches
+}
+
+# Mean of the partitions' register latency (pin arrival and view insertion
+# delay) less the mean of the top's clk registers, at one corner
+proc partition_mean_offset {corner} {
+    set mean [dict get [top_register_means] $corner]
+    set views [block_views]
+    set offsets {}
+    foreach inst [get_cells -filter "is_macro == 1"] {
+        set master [get_property $inst ref_name]
+        if {![dict exists $views $master]} {
+            continue
+        }
+        set arrival [clock_pin_arrival [get_pins [get_full_name $inst]/clk] $corner clk]
+        set insertion [view_insertion_delay [dict get $views $master $corner]]
+        lappend offsets [expr {$arrival + $insertion - $mean}]
+    }
+    return [average $offsets]
+}
+
+# The tree builder leaves the partitions' registers later than the top's
+# own, by more than its skew limit (16 to 18 ps at both corners on the
+# first layouts with SLVT trees). Each branch that leads to the top's
+# registers alone then takes a buffer in front, a round at a time, while
+# that brings the partitions' mean offset at the slow corner closer to 0.
+# The buffers at the partitions' clock pins settle the rest once routed.
+proc delay_register_branches {cell least rounds} {
+    set offset [partition_mean_offset slow]
+    for {set round 0} {$round < $rounds && $offset > $least} {incr round} {
+        set added {}
+        foreach buffer [register_branch_buffers] {
+            lappend added [insert_buffer -load_pins [get_pins [$buffer getName]/A] -buffer_cell $cell \
+                -buffer_name register_branch_delay -net_name register_branch_delay]
+        }
+        if {[llength $added] == 0} {
+            error "clock tree: no branch leads to the top's registers alone"
+        }
+        estimate_parasitics -placement
+        set after [partition_mean_offset slow]
+        puts [format "clock tree: %d register branches delayed, partitions %.1f ps after the top's registers, %.1f before" \
+            [llength $added] $after $offset]
+        if {abs($after) >= abs($offset)} {
+            remove_buffers {*}$added
+            estimate_parasitics -placement
+            break
+        }
+        set offset $after
+    }
 }

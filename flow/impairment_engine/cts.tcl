@@ -14,11 +14,14 @@ read_constraints
 set_wire_estimates
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 
 # -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+    replace_cell $gate $clock_gate_cell
+}
+
 # clk enters at the middle of the west edge. Its tree serves the top's
 # registers in the west strip and each partition's clock pin, which faces the
 # strip (statistics across the channel between lane pairs 1 and 2). Each
@@ -36,9 +39,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_partition_clocks tree
 
+delay_register_branches $register_branch_delay_cell $register_branch_least $register_branch_rounds
+report_partition_clocks delayed
+
 # The SDC measures port budgets from the mean arrival, so it is read again
 # once the axi_clk tree has its final latency
-balance_axi_clock $axi_clock_tolerance $axi_clock_delay_cell $axi_clock_delay_most
+balance_axi_clock $axi_clock_delay_cell $axi_clock_delay_most
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -74,11 +74,12 @@ set port_buffer_cell   BUFx3_ASAP7_75t_L
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-# LVT buffers keep the insertion delay short, and small clusters keep the
-# leaves' slew under the sign-off limit of 60 ps at the typical corner
+# The partitions' cells: SLVT buffers from x8 to x24 and x4 SLVT clock
+# gates
 set timing_corners         {slow fast}
-set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_buffers          {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer      BUFx24_ASAP7_75t_SL
+set clock_gate_cell        ICGx4_ASAP7_75t_SL
 set clock_cluster_size     20
 set clock_cluster_diameter 20
 
@@ -86,12 +87,18 @@ set clock_cluster_diameter 20
 # buffer at each partition's clock pin takes one of these sizes once routed.
 set clock_max_skew         10
 set partition_clock_drivers {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-                             BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+                             BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+                             BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
-# axi_clk is delayed to within this of the clk registers it exchanges data
-# with, by buffers in front of its root
-set axi_clock_tolerance    10
-set axi_clock_delay_cell   BUFx4_ASAP7_75t_R
+# The top's own register branches are delayed while the partitions lie
+# later than this at the slow corner
+set register_branch_delay_cell BUFx16f_ASAP7_75t_SL
+set register_branch_least      5
+set register_branch_rounds     4
+
+# axi_clk is delayed by buffers in front of its root until its registers
+# are no earlier than the clk registers that they exchange data with
+set axi_clock_delay_cell   BUFx16f_ASAP7_75t_SL
 set axi_clock_delay_most   64
 
 # -----------------------------------------------------------------------------
@@ -106,6 +113,7 @@ set setup_margin           10
 # once routed.
 set route_hold_margin      4
 set final_hold_margin      4
+set trim_guard             2
 
 # The kit's delay cells, which the platform bars with all weak cells, give
 # hold repair its delay in one cell where buffers take three or four

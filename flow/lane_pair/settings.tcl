@@ -78,14 +78,16 @@ set output_port_buffer     BUFx4_ASAP7_75t_R
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-# LVT buffers keep the insertion delay short. Clusters stay small so that
-# the leaves keep their slew under the sign-off limit of 60 ps at the
-# typical corner.
-set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer      BUFx12_ASAP7_75t_L
+# SLVT buffers from x8 to x24. At the slow corner an x16f takes 26 to 32 ps
+# into 20 to 40 fF, where the LVT x12 of release 1.1 took 38 to 48. The
+# clock gates take the x4 SLVT cell, which drives its registers without a
+# buffer behind it, so a gated branch is no deeper than a free one.
+set clock_buffers          {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer      BUFx24_ASAP7_75t_SL
+set clock_gate_cell        ICGx4_ASAP7_75t_SL
 set clock_cluster_size     20
 set clock_cluster_diameter 20
-set memory_clock_buffer    BUFx12_ASAP7_75t_L
+set memory_clock_buffer    BUFx16f_ASAP7_75t_SL
 
 # -----------------------------------------------------------------------------
 # Timing repair
@@ -99,6 +101,7 @@ set memory_clock_buffer    BUFx12_ASAP7_75t_L
 set setup_margin           10
 set route_hold_margin      -4
 set final_hold_margin      4
+set trim_guard             2
 set repair_corners         {slow fast}
 
 # Hold repair pads the paths whose registers are clocked later than the

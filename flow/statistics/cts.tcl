@@ -26,6 +26,10 @@ puts "port buffers: [llength $port_buffers]"
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+    replace_cell $gate $clock_gate_cell
+}
+
 set memory_clocks [detach_memory_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
