@@ -159,7 +159,7 @@ $(TOP_ROUTE_DIR)/$(1).odb: $(TOP_ROUTE_DIR)/digest/$(1) \
 	@$(top_environment) $(call layout_run,impairment_engine) -log $(TOP_ROUTE_DIR)/$(1).log \
 	    flow/impairment_engine/$(2).tcl > /dev/null 2>&1 \
 	    || { grep -v '^read \|^wrote ' $(TOP_ROUTE_DIR)/$(1).log | tail -n 20; rm -f $$@; exit 1; }
-	@grep -h '^timing \|^clock tree \|^route: \|^partition inputs: ' $(TOP_ROUTE_DIR)/$(1).log || true
+	@grep -h '^timing \|^clock tree \|^route: \|^partition inputs: \|^delay cells: ' $(TOP_ROUTE_DIR)/$(1).log || true
 endef
 
 $(TOP_ROUTE_DIR)/digest:
@@ -168,7 +168,8 @@ $(TOP_ROUTE_DIR)/digest:
 $(eval $(call top_stage,6_cts,cts,))
 $(eval $(call top_stage,7_global_route,global_route,6_cts))
 $(eval $(call top_stage,8_detailed_route,detailed_route,7_global_route))
-$(eval $(call top_stage,9_final,final,8_detailed_route))
+$(eval $(call top_stage,8_trim,trim,8_detailed_route))
+$(eval $(call top_stage,9_final,final,8_trim))
 
 $(TOP_FINAL_DIR)/impairment_engine.def: $(TOP_ROUTE_DIR)/9_final.odb
 
@@ -229,7 +230,7 @@ build/$(1)/route/$(2).odb: build/$(1)/route/digest/$(2) $(5)
 	@$(call partition_environment,$(1)) $(call layout_run,$(1)) -log build/$(1)/route/$(2).log \
 	    flow/$(1)/$(3).tcl > /dev/null 2>&1 \
 	    || { grep -v '^read \|^wrote ' build/$(1)/route/$(2).log | tail -n 20; rm -f $$@; exit 1; }
-	@grep -ah '^timing \|^clock \|^route: ' build/$(1)/route/$(2).log || true
+	@grep -ah '^timing \|^clock \|^route: \|^delay cells: ' build/$(1)/route/$(2).log || true
 endef
 
 build/%/route/digest:
@@ -239,7 +240,8 @@ $(foreach level,$(PARTITION_LEVELS),\
   $(eval $(call partition_stage,$(level),6_cts,cts,build/$(level)/place/digest/5_place,build/$(level)/place/5_place.odb)) \
   $(eval $(call partition_stage,$(level),7_global_route,global_route,build/$(level)/route/digest/6_cts,build/$(level)/route/6_cts.odb)) \
   $(eval $(call partition_stage,$(level),8_detailed_route,detailed_route,build/$(level)/route/digest/7_global_route,build/$(level)/route/7_global_route.odb)) \
-  $(eval $(call partition_stage,$(level),9_final,final,build/$(level)/route/digest/8_detailed_route,build/$(level)/route/8_detailed_route.odb)) \
+  $(eval $(call partition_stage,$(level),8_trim,trim,build/$(level)/route/digest/8_detailed_route,build/$(level)/route/8_detailed_route.odb)) \
+  $(eval $(call partition_stage,$(level),9_final,final,build/$(level)/route/digest/8_trim,build/$(level)/route/8_trim.odb)) \
   $(eval build/$(level)/final/$(level).def: build/$(level)/route/9_final.odb))
 
 # Each cell stays an instance of the kit's layout. The kit's memories have

@@ -126,11 +126,16 @@ proc read_constraints {} {
 # Hold repair to a margin. The router pads every end that meets hold by
 # little at any margin of 0 or more, so the constraints are read with the
 # margin added to the hold uncertainty, and the repair aims just under 0.
+# The delay cells are free to use only here. Left free in the stages,
+# release 1.1's slew and port repair took 1,388 of them at the top as plain
+# buffers.
 proc repair_hold {margin buffer_percent} {
     set ::hold_repair_margin $margin
     read_constraints
     set_propagated_clock [all_clocks]
+    unset_dont_use $::hold_cells
     repair_timing -hold -hold_margin -0.01 -max_buffer_percent $buffer_percent
+    set_dont_use $::hold_cells
     set ::hold_repair_margin 0
     read_constraints
     set_propagated_clock [all_clocks]

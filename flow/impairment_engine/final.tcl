@@ -10,7 +10,7 @@ source $::env(FLOW_DIR)/impairment_engine/partitions.tcl
 source $::env(FLOW_DIR)/impairment_engine/clocks.tcl
 source $::env(FLOW_DIR)/impairment_engine/route.tcl
 
-open_stage 8_detailed_route $timing_corners
+open_stage 8_trim $timing_corners
 
 # -----------------------------------------------------------------------------
 # Fill

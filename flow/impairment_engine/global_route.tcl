@@ -18,7 +18,6 @@ set_propagated_clock [all_clocks]
 set_supply_layer_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 
 # -----------------------------------------------------------------------------
 # First route

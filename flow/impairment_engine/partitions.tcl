@@ -91,7 +91,9 @@ proc pad_partition_inputs {pins floor margin cells rounds parasitics} {
                     break
                 }
             }
+            unset_dont_use $cell
             insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name input_delay -net_name input_delay
+            set_dont_use $cell
             incr added
         }
         if {$parasitics ne ""} {

@@ -13,7 +13,6 @@ set_propagated_clock [all_clocks]
 set_wire_estimates
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx* DFFLQ* DHL* DLL*}
-unset_dont_use $hold_cells
 
 # -----------------------------------------------------------------------------
 # Global route
