@@ -73,16 +73,16 @@ set clock [at_mean_arrival clk]
 # an output's follows the input that it feeds.
 #                  min    max  shift
 set budgets {
-    core_rst        20    620   2000
-    west_in         25    400   2000
-    hold_in         25    390   2000
-    table_in        25    480   2000
+    core_rst        16    620   2000
+    west_in         20    400   2000
+    hold_in         20    390   2000
+    table_in        20    480   2000
     port_open      -30    760   2000
     port_floor     -25    750   2000
     verdict_out    -20    730   2000
     event_out      -55    690   8010
-    bus_in          30    820   2270
-    bus_out        -52    620   7740
+    bus_in          28    820   2270
+    bus_out        -50    620   7740
     scan_in          0    790   2300
     scan_enable      0    400   2000
     scan_out       -20    610   2500

@@ -71,7 +71,7 @@ set clock [at_mean_arrival clk]
 # ports feed the pins. Every port is on the west edge.
 #                  min    max  shift
 set budgets {
-    core_rst        10    500   2000
+    core_rst        22    500   2000
     event_in        33    320   2000
     command_in      15    490   2000
     response_out   -25    750   2000

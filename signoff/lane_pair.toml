@@ -32,27 +32,27 @@ vars = { MODE = "shift" }
 [[timing.port]]
 name      = ["core_rst"]
 modes     = ["func"]
-input_ns  = [0.02, 0.62]
+input_ns  = [0.016, 0.62]
 
 [[timing.port]]
 name      = ["acc_*"]
 modes     = ["func"]
-input_ns  = [0.025, 0.4]
+input_ns  = [0.02, 0.4]
 
 [[timing.port]]
 name      = ["hold_*"]
 modes     = ["func"]
-input_ns  = [0.025, 0.39]
+input_ns  = [0.02, 0.39]
 
 [[timing.port]]
 name      = ["tw_*"]
 modes     = ["func"]
-input_ns  = [0.025, 0.48]
+input_ns  = [0.02, 0.48]
 
 [[timing.port]]
 name      = ["bus_in*"]
 modes     = ["func"]
-input_ns  = [0.03, 0.82]
+input_ns  = [0.028, 0.82]
 
 [[timing.port]]
 name      = ["scan_in*"]
@@ -87,7 +87,7 @@ output_ns  = [-0.055, 0.69]
 [[timing.port]]
 name      = ["bus_out*"]
 modes     = ["func"]
-output_ns  = [-0.052, 0.62]
+output_ns  = [-0.05, 0.62]
 
 [[timing.port]]
 name      = ["scan_out*"]
@@ -97,27 +97,27 @@ output_ns  = [-0.02, 0.61]
 [[timing.port]]
 name      = ["core_rst"]
 modes     = ["shift"]
-input_ns  = [0.02, 2.0]
+input_ns  = [0.016, 2.0]
 
 [[timing.port]]
 name      = ["acc_*"]
 modes     = ["shift"]
-input_ns  = [0.025, 2.0]
+input_ns  = [0.02, 2.0]
 
 [[timing.port]]
 name      = ["hold_*"]
 modes     = ["shift"]
-input_ns  = [0.025, 2.0]
+input_ns  = [0.02, 2.0]
 
 [[timing.port]]
 name      = ["tw_*"]
 modes     = ["shift"]
-input_ns  = [0.025, 2.0]
+input_ns  = [0.02, 2.0]
 
 [[timing.port]]
 name      = ["bus_in*"]
 modes     = ["shift"]
-input_ns  = [0.03, 2.27]
+input_ns  = [0.028, 2.27]
 
 [[timing.port]]
 name      = ["scan_in*"]
@@ -152,7 +152,7 @@ output_ns  = [-0.055, 8.01]
 [[timing.port]]
 name      = ["bus_out*"]
 modes     = ["shift"]
-output_ns  = [-0.052, 7.74]
+output_ns  = [-0.05, 7.74]
 
 [[timing.port]]
 name      = ["scan_out*"]

@@ -32,7 +32,7 @@ vars = { MODE = "shift" }
 [[timing.port]]
 name      = ["core_rst"]
 modes     = ["func"]
-input_ns  = [0.01, 0.5]
+input_ns  = [0.022, 0.5]
 
 [[timing.port]]
 name      = ["evt_*"]
@@ -72,7 +72,7 @@ output_ns  = [-0.02, 0.63]
 [[timing.port]]
 name      = ["core_rst"]
 modes     = ["shift"]
-input_ns  = [0.01, 2.0]
+input_ns  = [0.022, 2.0]
 
 [[timing.port]]
 name      = ["evt_*"]

@@ -124,11 +124,11 @@ set hold_buffer_percent    40
 # must not change before their partition's hold budget after its mean clock
 # arrival, because the partition counts on that in every instance. The
 # margin is the part of the clock offset between the top and a partition
-# that this session does not see, as the plan derives: the OCV of the
-# top's branch to the partition's clock pin and the difference between the
-# partition's view and its routed netlist. The delay cells go with their
-# delay at the fast corner into a light load, in ps.
-set partition_input_margin 10
+# that this session does not see, as the plan derives: the 5% OCV of the
+# top's branch to the partition's clock pin (up to 90 ps at the fast
+# corner) and what extraction after the padding changes. The delay cells
+# go with their delay at the fast corner into a light load, in ps.
+set partition_input_margin 6
 set partition_input_delay_cells {HB1xp67_ASAP7_75t_R 13 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 28
                                  HB4xp67_ASAP7_75t_R 36}
 
