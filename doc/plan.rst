@@ -440,19 +440,101 @@ power comes from the activity of the testbench's workload run.
 8.6 Clock structure
 -------------------
 
-The ``clk`` pin sits at the middle of the west edge. The top's tree runs
-along the west strip, reaches each lane pair's west clock pin directly and
-statistics through the channel between lane pairs 1 and 2, and is balanced
-against each partition's insertion delay as its timing views give it. The
-tree is built with a skew limit of 10 ps, and in front of each partition's
-clock pin the top's tree has a buffer of its own, which is sized on the
-extracted routes so that the partition's registers arrive within 10 ps of
-the mean of the top's at both corners. Two partitions' registers may thus
-lie up to 20 ps apart, and the port budgets of section 9.1 allow for that.
-Within
-a partition the macro clock pins join the register tree. The ``axi_clk`` pin
-sits beside ``clk`` and drives only the AXI slave in the west strip. Its tree
-is balanced against the top's ``clk`` registers that exchange data with it.
+Every tree is built from SLVT buffers of x8 to x24 with an x24 at its root,
+and every clock gate is an ICGx4 SLVT cell, which drives its registers
+without a buffer behind it. A tree's insertion delay is mostly cell delay,
+because the clusters are small and the trunks are short, so the cells are
+chosen for their delay. The following table gives the rising delay of the
+candidates in ps from the kit's Liberty, for a 30 ps input edge.
+
+=================== ======= ======= ======= ======= ======= =======
+Cell                SS 5 fF SS 20fF SS 40fF FF 5 fF FF 20fF FF 40fF
+=================== ======= ======= ======= ======= ======= =======
+BUFx12 LVT          30.2    38.5    48.1    19.2    23.3    28.1
+BUFx16f SLVT        20.9    25.9    32.1    14.1    16.7    20.2
+BUFx24 SLVT         25.3    28.9    33.8    17.3    19.5    22.3
+ICGx1 RVT           53.6    149.5   277.2   24.9    64.4    116.7
+ICGx4 SLVT          24.2    41.1    62.8    14.9    23.3    33.9
+=================== ======= ======= ======= ======= ======= =======
+
+A leaf drives at most 20 sinks within a span of 20 um, which keeps its
+edge near 37 ps at the slow corner, against the limit of 60 ps at the
+typical corner. The clock nets route on M4 to M6 in a partition and on M4
+to M7 at the top. The upper half of each tree's levels has double spacing,
+the tree builder's own rule, and the nets at the registers have none. No
+wider rule is used, since wire is less than a tenth of each level's delay
+(run record of the clock trees). Each level of buffers is expected to take
+30 to 40 ps at the slow corner and 20 to 25 ps at the fast corner, cell and
+wire together, and the clock port with the root 35 to 40 ps and 20 to
+23 ps.
+
+The trees of each level and clock are given in the following table, with
+the insertion delay at the registers that each should give.
+
+============= ========= ======= ================================ ========= =========
+Level         Clock     Sinks   Topology                         Slow (ps) Fast (ps)
+============= ========= ======= ================================ ========= =========
+lane pair     clk       5,396   root, 2 branch levels, leaves    135-150   88-100
+statistics    clk       2,884   root, 3 branch levels, leaves    160-175   105-115
+top           clk       4,341   to the partitions' latency       255-265   165-175
+top           axi_clk   413     delay buffers, root, 2 levels    255-265   165-175
+============= ========= ======= ================================ ========= =========
+
+In a lane pair the ``clk`` pin lies on the west edge 58 um up, and the root
+stands near the middle of the core. With leaves of 20 sinks the 5,391
+register and clock-gate pins need about 300 leaves, which two branch
+levels of 4 and 30 buffers feed, so each register sees four cells. The
+clock gates sit at the leaf level. The memories' clock pins stay on the
+register tree, each on an x16f buffer of its own beside the nearest leaf
+buffer, fed from the same net. The spread of the registers' arrivals is
+expected within 20 ps.
+
+Statistics is 440 um tall with its pin at the middle of the west edge.
+Its trunk runs about 220 um each way, which takes one branch level more
+than a lane pair, so the registers see five cells and the spread is
+expected within 35 ps. The memories are clocked as in the lane pair.
+
+The top's ``clk`` pin sits at the middle of the west edge and the root
+beside it. The root drives three branches: one north to lane pairs 0 and
+1, one south to lane pairs 2 and 3, and one through the channel between
+lane pairs 1 and 2 to statistics. Each partition's clock pin has a buffer
+of its own, and the north and south branches each also lead to the top's
+registers of their half of the west strip. The partition pins are reached
+in 95 to 125 ps at the slow corner. The top's registers are then delayed
+to the partitions' register latency (pin arrival and view insertion
+delay), and the tree is built with a skew limit of 10 ps. Where the tree
+builder leaves the partitions later than the top's registers on average
+by more than 5 ps, each of the two register branches gets a buffer in
+front. Once routed, the buffers at the partitions' pins are sized on the
+extracted routes so that every partition's registers arrive within 10 ps
+of the mean of the top's at both corners. Two partitions' registers may
+thus lie up to 20 ps apart, and the port budgets of section 9.1 allow for
+that.
+
+The ``axi_clk`` pin sits beside ``clk`` and drives only the AXI slave in
+the west strip, 413 registers on a tree of three levels. In front of its
+root stand x16f SLVT buffers, the cell of the ``clk`` tree's branches,
+added one at a time until the AXI registers are no earlier than the
+``clk`` registers that exchange data with them at the slow corner. Both
+clocks then reach those registers through SLVT buffers alone, whose delay
+scales alike between the corners, so the offset keeps one sign at both
+corners and stays within one buffer's delay (21 ps at slow and 14 ps at
+fast), and the crossing's hold is met by the clocks.
+
+Two early branches were considered and are not used. A tree of its own
+for the lane pair's bus station, fed from the clock port, clocked the
+station 21 ps earlier than the other registers at the slow corner and
+11 ps at the fast corner, while the rest of the tree came 28 and 11 ps
+later (run record of the clock trees). The tree builder needs three cells
+for 1,088 registers over 113 x 60 um, one fewer than the rest of the lane
+pair, so such a branch gains one level at most. The north port's delay is
+cut instead by the minimum of ``bus_in``, which section 9.1 derives from
+the new tree. Clocking the top's west input registers early by some time
+would move the same time of hold from the port onto their paths into the
+lane pairs' ``acc_*`` inputs, which have no room for it, so the delay
+cell would move and not go. Each west input keeps one delay cell, because
+the specification's hold budget of 0 at the port lies below the 8 ps hold
+uncertainty, the register's hold time and the OCV of the top's tree.
 
 9. Timing budgets
 =================
@@ -491,13 +573,14 @@ between, and is taken as 0 to 10 ps.
 
 The windows are derived in three steps.
 
-1. Each input's minimum lies up to 9 ps above the earliest arrival that
-   its registers hold without a delay cell, at the slow and the fast
-   corner, as the routed partitions of runs C2 and C3 gave it. That arrival follows from the buffer at the pin, the wire to the
-   register, its hold time and the OCV of the partition's own tree, which
-   the partition's timing takes in full, since an input is launched by an
-   ideal clock. It is read from the routed partition by
-   ``scripts/delay_cells.tcl`` (its port table).
+1. Each input's minimum lies 1 to 6 ps above the earliest arrival that its
+   registers hold with the 4 ps margin of section 9.3 and no delay cell, at
+   the slow and the fast corner, as the routed partitions of this release's
+   trees give it (run record of the clock trees). That arrival follows from
+   the buffer at the pin, the wire to the register, its hold time and the
+   OCV of the partition's own tree, which the partition's timing takes in
+   full, since an input is launched by an ideal clock. It is read from the
+   routed partition by ``scripts/delay_cells.tcl`` (its port table).
 2. An output that feeds another partition gets the earliest change that
    the input needs: its minimum plus the offset, less the shortest channel.
    The partition then holds that with its own hold repair, which adds a
@@ -511,10 +594,11 @@ Outputs that the top receives keep a minimum of at least the 20 ps offset,
 so that they hold against the top's registers as the top's own ports do
 with their hold budget of 0. The top delays every partition input that it
 drives, lane pair 0's ``bus_in`` from the north port among them, until its
-earliest arrival in the top's own timing lies 10 ps past the partition's
-minimum. The top sees the partition's actual clock arrival and its own
-OCV there, so the 10 ps cover what the partition's timing view leaves out
-of its routed netlist and what extraction after the padding changes. The
+earliest arrival in the top's own timing lies 6 ps past the partition's
+minimum. The top compares that arrival with the midpoint of the early and
+late arrival of the clock at the partition's pin, so the 6 ps cover the 5%
+OCV of the top's branch to the pin (up to 90 ps at the fast corner, 4.5 ps)
+and what extraction after the padding changes. The
 scan inputs keep the top ports' hold budget of 0, and ``scan_en``, which
 has no timed path in either mode, keeps the planned budget of 0 to 400 ps.
 In shift an input's maximum is the top's 2.0 ns, or the flat arrival with
@@ -527,7 +611,7 @@ The maxima of the inputs that the top drives keep release 1.0's margin of
 
 The derivation assumes that every register at a partition pin is clocked
 from its partition's balanced tree, and that no register is clocked apart
-on purpose. An early branch for the bus station would move ``bus_in``'s
+on purpose (section 8.6). An early branch for the bus station would move ``bus_in``'s
 and ``bus_out``'s windows together, so it would leave the margin between
 stacked lane pairs as it is, since the offset of one layout cancels between
 two of its instances. At the edges it would cut the delay that the top
@@ -545,20 +629,20 @@ The budgets of both partitions are given in the following table in ps.
 =========== ================ ==== ====== ======== ================
 Partition   Ports            Dir  Min    Max      Shift maximum
 =========== ================ ==== ====== ======== ================
-lane pair   ``core_rst``     in   20     620      2,000
-lane pair   ``acc_*``        in   25     400      2,000
-lane pair   ``hold_*``       in   25     390      2,000
-lane pair   ``tw_*``         in   25     480      2,000
-lane pair   ``bus_in``       in   30     820      2,270
+lane pair   ``core_rst``     in   16     620      2,000
+lane pair   ``acc_*``        in   20     400      2,000
+lane pair   ``hold_*``       in   20     390      2,000
+lane pair   ``tw_*``         in   20     480      2,000
+lane pair   ``bus_in``       in   28     820      2,270
 lane pair   ``scan_in``      in   0      790      2,300
 lane pair   ``scan_en``      in   0      400      2,000
 lane pair   ``port_open``    out  -30    760      2,000
 lane pair   ``port_floor``   out  -25    750      2,000
 lane pair   ``vrd_*``        out  -20    730      2,000
 lane pair   ``evt_*``        out  -55    690      8,010
-lane pair   ``bus_out``      out  -52    620      7,740
+lane pair   ``bus_out``      out  -50    620      7,740
 lane pair   ``scan_out``     out  -20    610      2,500
-statistics  ``core_rst``     in   10     500      2,000
+statistics  ``core_rst``     in   22     500      2,000
 statistics  ``evt_*``        in   33     320      2,000
 statistics  ``cnt_req_*``    in   15     490      2,000
 statistics  ``scan_in``      in   0      770      2,280
@@ -577,11 +661,11 @@ specification's budgets: the south port's 500 ps output delay leaves 8 to
 ==================================== ============= ============ ========== =======
 Boundary                             Output window Input window Moved by   Margins
 ==================================== ============= ============ ========== =======
-``bus_out`` to ``bus_in``, func      60 to 350     30 to 820    -30 to +40 0, 430
+``bus_out`` to ``bus_in``, func      58 to 350     28 to 820    -30 to +40 0, 430
 ``evt_*`` to ``evt_*``, func         63 to 280     33 to 320    -30 to +40 0, 0
-``bus_out`` to ``bus_in``, shift     60 to 2,230   30 to 2,270  -30 to +40 0, 0
+``bus_out`` to ``bus_in``, shift     58 to 2,230   28 to 2,270  -30 to +40 0, 0
 ``evt_*`` to ``evt_*``, shift        63 to 1,960   33 to 2,000  -30 to +40 0, 0
-``bus_out`` to south port, func      60 to 350     8 to 470     -20 to +30 32, 90
+``bus_out`` to south port, func      58 to 350     8 to 470     -20 to +30 30, 90
 ``scan_out`` to scan-out port, shift 28 to 7,470   8 to 7,970   -20 to +30 0, 470
 ==================================== ============= ============ ========== =======
 
@@ -628,6 +712,18 @@ without hold repair, because placement estimates put delay cells on paths
 that hold once routed. The router's repair also pads ends that meet hold
 by a little at any margin of 0 or more, so the margin is added to the hold
 uncertainty while it runs and the repair aims just under 0.
+
+After the last repair a stage of its own judges every delay cell on the
+extracted routes at both corners. A cell is taken out where each of its
+paths keeps the 4 ps margin and 2 ps more without it, the 2 ps covering
+the change of wire, or takes the smallest size that does so. A cell in
+front of a partition input at the top also keeps that input's minimum and
+the 6 ps of section 9.1. Every change is timed before the next is judged,
+so cells in series on one path go only as far as the path has room. The
+changes are routed as an ECO, the extraction is read back by corner and
+hold is repaired to the margin once more. The delay cells are free to use
+in the hold repair and the padding alone, so that no other repair takes
+them as plain buffers.
 
 10. Test
 ========
