@@ -102,6 +102,8 @@ help:
 	@echo "reset-x, scan-shift    the project's own four-state reset and scan shift simulations"
 	@echo "own-checks             SLVT share, utilization, channel widths and IR split of the last layouts"
 	@echo "clock-report           insertion delay and skew at port registers of every level, by corner and mode"
+	@echo "clock-trees            levels, clusters and trunks of every clock tree at both corners"
+	@echo "clock-power            clock network power of every level on the sign-off's workload activity"
 	@echo "handoff                hand-off views of both partitions and of the top"
 	@echo "flat-timing            flat timing of the routed block, with every partition instance held to its budgets"
 	@echo "top-view-check         the top's timing views against flat timing at every port"

@@ -43,3 +43,45 @@ clock-report:
 	    > $(CLOCK_OUT)/summary.log 2>&1; status=$$?; grep -h '^clock report ' $(CLOCK_OUT)/summary.log; exit $$status
 
 .PHONY: clock-report
+
+# -----------------------------------------------------------------------------
+# Clock tree levels and clock network power
+# -----------------------------------------------------------------------------
+# The levels of each tree at both corners, on the routed database and its
+# extraction, and the clock network's power on the sign-off's workload
+# activity at its power corner. The power sessions need the sign-off's run
+# of each level in CLOCK_SIGNOFF.
+CLOCK_TREES_OUT ?= build/clock_trees
+CLOCK_SIGNOFF   ?= build/signoff
+
+define clock_tree_session
+	@PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_OUT=$(CLOCK_TREES_OUT) CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) \
+	    CLOCK_DATABASE=$(CLOCK_BUILD)/$(1)/route/9_final.odb CLOCK_SPEF=$(call clock_spef_$(1),$(2)) \
+	    CLOCK_VIEWS="$(clock_views_$(1))" \
+	    taskset -c $(CLOCK_CPUS) $(ROUTER) -no_init -no_splash -threads 1 \
+	    -exit scripts/clock_tree_levels.tcl > $(CLOCK_TREES_OUT)/$(1)_$(2).log 2>&1 \
+	    || { tail -n 3 $(CLOCK_TREES_OUT)/$(1)_$(2).log; echo "clock trees $(1) $(2) FAIL"; exit 1; }
+
+endef
+
+define clock_power_session
+	@PLATFORM_DIR=$(PLATFORM_DIR) POWER_OUT=$(CLOCK_TREES_OUT)/power POWER_LEVEL=$(1) \
+	    POWER_DEF=$(CLOCK_BUILD)/$(1)/final/$(1).def POWER_SIGNOFF=$(CLOCK_SIGNOFF)/$(1) \
+	    POWER_VIEWS="$(clock_views_$(1))" \
+	    taskset -c $(CLOCK_CPUS) $(ROUTER) -no_init -no_splash -threads 1 \
+	    -exit scripts/clock_power.tcl > $(CLOCK_TREES_OUT)/power_$(1).log 2>&1 \
+	    || { tail -n 3 $(CLOCK_TREES_OUT)/power_$(1).log; echo "clock power $(1) FAIL"; exit 1; }
+	@cat $(CLOCK_TREES_OUT)/power/$(1).txt
+
+endef
+
+clock-trees:
+	@rm -rf $(CLOCK_TREES_OUT) && mkdir -p $(CLOCK_TREES_OUT)/power
+	$(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(call clock_tree_session,$(level),$(corner))))
+	@echo "clock trees: $(CLOCK_TREES_OUT)"
+
+clock-power:
+	@mkdir -p $(CLOCK_TREES_OUT)/power
+	$(foreach level,$(CLOCK_LEVELS),$(call clock_power_session,$(level)))
+
+.PHONY: clock-trees clock-power
