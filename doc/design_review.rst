@@ -307,3 +307,110 @@ outputs, the chain table's rows at the stated offset, the cancelling of one
 layout's clock offset between stacked lane pairs, every output that the top
 receives against its hold budget of 0, the top's padding rule for the inputs
 that it drives, and the channel allowance.
+
+5. Review of the clock plan
+===========================
+
+The clock structure of release 1.2, the minima derived from its trees and
+the delay cell trim (the plan, sections 8.6, 9.1, 9.3, 10 and 13) were read
+by a reader who had no part in them, with the requirements and the plan
+alone, before the layouts of the release were made. The reader worked a
+case at each corner, in each mode, at each boundary, on a reset and on a
+scan path. The findings are listed in the following table, and each fix
+was made in the plan, and where it says so in the flow, before run H1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - DR-23
+     - medium
+     - The AXI clock's offset was said to keep one sign at both corners
+       because both paths are SLVT buffers. A clock gate at a leaf scales
+       from slow to fast by 0.54 to 0.62 and an x16f by 0.68, so an offset
+       of 5 ps at slow becomes -4.6 ps at fast where the AXI registers sit
+       behind a gate and the ``clk`` registers behind a buffer.
+     - The chain is tuned last, after the register branches, at the slow
+       corner, and the plan claims no sign. The offset is read on the
+       extracted routes at both corners and expected from 0 to 20 ps at
+       slow with the same sign at fast.
+     - The flow's partition clock records and the clock report of the
+       final layouts, at both corners (run H1: +12.1 and +9.7 ps).
+   * - DR-24
+     - medium
+     - "The crossing's hold is met by the clocks" fails in both
+       directions: the clocks' hold uncertainty of 33 ps lies above any
+       offset of up to 21 ps, and a later AXI clock makes ``clk`` to
+       ``axi_clk`` paths need up to 54 ps.
+     - The claim is removed. Paths in both directions keep delay cells
+       where their own delay is short, and hold repair times both.
+     - The delay cell classes of the top's register to register paths
+       (run record of release 1.2).
+   * - DR-25
+     - medium
+     - With the partitions 8 ps later than the top's registers, a buffer
+       of 21 to 26 ps in front of each register branch leaves them 13 to
+       18 ps early at slow, outside the 10 ps that section 9.1 counts on.
+     - A round of branch buffers is kept only where it brings the
+       partitions' mean offset closer to 0, as the flow already did, and
+       the plan says so. The buffers at the partitions' pins then set each
+       within 10 ps at both corners.
+     - The clock report of the final layouts, partitions from the top's
+       mean at both corners.
+   * - DR-26
+     - medium
+     - The top's 6 ps over a partition's minimum was derived at the fast
+       corner. At slow, lane pair 0's pin is reached in 125 ps, whose 5%
+       OCV is 6.25 ps, so the north port's ``bus_in`` keeps -0.25 ps.
+     - No change of margin. The plan states that the padding binds at the
+       fast corner: at slow the lane pair's need is 13 ps lower and a delay
+       cell 1.6 times slower, which covers the 6.3 ps.
+     - The top's sign-off hold at slow through the partitions' views, and
+       flat timing of every instance's windows at slow.
+   * - DR-27
+     - medium
+     - An ICGx4 leaf with 20 sinks has 3.4 to 4.5 times a buffer leaf's
+       drive resistance, so its edge would reach 75 to 100 ps at slow,
+       over the 60 ps limit.
+     - None in the plan. The tree builder sizes each leaf's load to its
+       slew aim, and a gate's registers stay a few fF.
+     - The routed trees' worst clock pin slew at slow, 40.0 ps in the lane
+       pair and 44.8 ps in statistics (run H1), and the sign-off's clock
+       slew check at the typical corner.
+   * - DR-28
+     - low
+     - Section 13 called a 6.48 um channel three rows of cells. With rows
+       of 0.27 um it is 24.
+     - Corrected.
+     - The plan, section 13.
+   * - DR-29
+     - low
+     - The trim stage named its corners but no mode. A cell on a
+       ``scan_in`` path, untimed in func, could be taken out and shift
+       would then miss hold.
+     - The plan states that the trim and the last repair time func and
+       shift together, in the layout mode with ``scan_en`` free.
+     - Both partitions' and the top's sign-off in shift.
+   * - DR-30
+     - low
+     - Section 10 gave chain lengths of about 1,100 and 900 flops from an
+       estimate, where statistics has 2,876 scan flops and the top's
+       ``clk`` domain 4,339, so its chains are the longest and a full load
+       takes 14.5 us.
+     - The table gives the stitched lengths: 1,347 to 1,348 a lane pair
+       chain, 719 in statistics, 1,446 to 1,447 in the top's ``clk``
+       domain and 411 in its ``axi_clk`` chain.
+     - The floorplan check's chain lengths and the scan shift simulation
+       of every chain.
+
+The reader also found sound every window and margin of the chain table,
+recomputed at both corners and in both modes, the 20 and 30 ps offsets,
+the arguments against both early branches, the expected insertion delay
+of the lane pair and statistics, the reset sequence and the ``core_rst``
+windows, the scan chains' single domain, the flow-state loop budget and
+the trim's 4 and 2 ps.

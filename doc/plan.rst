@@ -477,7 +477,7 @@ Level         Clock     Sinks   Topology                         Slow (ps) Fast 
 lane pair     clk       5,396   root, 2 branch levels, leaves    135-150   88-100
 statistics    clk       2,884   root, 3 branch levels, leaves    160-175   105-115
 top           clk       4,341   to the partitions' latency       255-265   165-175
-top           axi_clk   413     delay buffers, root, 2 levels    255-265   165-175
+top           axi_clk   413     delay buffers, root, 2 levels    265-285   175-195
 ============= ========= ======= ================================ ========= =========
 
 In a lane pair the ``clk`` pin lies on the west edge 58 um up, and the root
@@ -505,7 +505,8 @@ to the partitions' register latency (pin arrival and view insertion
 delay), and the tree is built with a skew limit of 10 ps. Where the tree
 builder leaves the partitions later than the top's registers on average
 by more than 5 ps, each of the two register branches gets a buffer in
-front. Once routed, the buffers at the partitions' pins are sized on the
+front, and the round is kept only where it brings that average closer
+to 0. Once routed, the buffers at the partitions' pins are sized on the
 extracted routes so that every partition's registers arrive within 10 ps
 of the mean of the top's at both corners. Two partitions' registers may
 thus lie up to 20 ps apart, and the port budgets of section 9.1 allow for
@@ -514,12 +515,18 @@ that.
 The ``axi_clk`` pin sits beside ``clk`` and drives only the AXI slave in
 the west strip, 413 registers on a tree of three levels. In front of its
 root stand x16f SLVT buffers, the cell of the ``clk`` tree's branches,
-added one at a time until the AXI registers are no earlier than the
-``clk`` registers that exchange data with them at the slow corner. Both
-clocks then reach those registers through SLVT buffers alone, whose delay
-scales alike between the corners, so the offset keeps one sign at both
-corners and stays within one buffer's delay (21 ps at slow and 14 ps at
-fast), and the crossing's hold is met by the clocks.
+added one at a time after the register branches are delayed, until the
+AXI registers' mean is no earlier than that of the ``clk`` registers that
+exchange data with them at the slow corner. Most of both clocks' paths
+are then SLVT buffers, whose delay scales alike between the corners, but
+the leaves differ (clock gates scale more than buffers), and routing
+moves the offset again. The offset is therefore read on the extracted
+routes at both corners, and the clock report gives it for the final
+layouts. It is expected from 0 to 20 ps at the slow corner and of the same
+sign at the fast corner. The crossing's hold is not met by the clocks
+alone: the two clocks' hold uncertainty of 33 ps lies above any such
+offset, so paths in both directions keep delay cells where their own delay
+is short.
 
 Two early branches were considered and are not used. A tree of its own
 for the lane pair's bus station, fed from the clock port, clocked the
@@ -598,7 +605,11 @@ earliest arrival in the top's own timing lies 6 ps past the partition's
 minimum. The top compares that arrival with the midpoint of the early and
 late arrival of the clock at the partition's pin, so the 6 ps cover the 5%
 OCV of the top's branch to the pin (up to 90 ps at the fast corner, 4.5 ps)
-and what extraction after the padding changes. The
+and what extraction after the padding changes. The padding is judged at
+the fast corner, where it binds. At the slow corner the partitions' need
+is 13 ps lower (port tables of section 9.1, step 1) and a delay cell's
+delay 1.6 times its fast figure, which covers the 6.3 ps of OCV of a
+125 ps branch there. The
 scan inputs keep the top ports' hold budget of 0, and ``scan_en``, which
 has no timed path in either mode, keeps the planned budget of 0 to 400 ps.
 In shift an input's maximum is the top's 2.0 ns, or the flat arrival with
@@ -714,7 +725,8 @@ by a little at any margin of 0 or more, so the margin is added to the hold
 uncertainty while it runs and the repair aims just under 0.
 
 After the last repair a stage of its own judges every delay cell on the
-extracted routes at both corners. A cell is taken out where each of its
+extracted routes at both corners, in the layout mode, which times the func
+and the shift paths together with ``scan_en`` left free. A cell is taken out where each of its
 paths keeps the 4 ps margin and 2 ps more without it, the 2 ps covering
 the change of wire, or takes the smallest size that does so. A cell in
 front of a partition input at the top also keeps that input's minimum and
@@ -729,21 +741,20 @@ them as plain buffers.
 ========
 
 Every flop except the reset synchronizers is a scan flop. The chains are
-listed in the following table. Chain lengths are estimates from a quarter of
-the cells being flops.
+listed in the following table with their lengths as stitched.
 
 =========== ============================== ======================
-Chains      Level                          Length (est.)
+Chains      Level                          Length (flops)
 =========== ============================== ======================
-4k to 4k+3  lane pair k                    about 1,400 each
-16 to 19    statistics                     about 1,100 each
-20 to 22    top, ``clk`` domain            about 900 each
-23          top, ``axi_clk`` domain alone  a few hundred
+4k to 4k+3  lane pair k                    1,347 to 1,348
+16 to 19    statistics                     719 each
+20 to 22    top, ``clk`` domain            1,446 to 1,447
+23          top, ``axi_clk`` domain alone  411
 =========== ============================== ======================
 
 Chains are stitched by placement at each level, so no chain crosses between
 the two clock trees, and in ``shift`` both clock pins carry the 100 MHz shift
-clock. A full load takes about 14 us. ``scan_en`` has a buffer tree and
+clock. A full load takes 14.5 us. ``scan_en`` has a buffer tree and
 forces every clock gate open. A scan shift simulation passes a pattern
 through every chain.
 
@@ -815,7 +826,7 @@ wide as tall). Statistics takes the height of the column, four lane pairs
 and three channels (4 x 101.52 + 3 x 6.48 um), and its width follows from
 its area. The die rounds to steps of 0.432 um across and 2.16 um up.
 
-The channels are 6.48 um wide, three rows of cells, which is within the
+The channels are 6.48 um wide, 24 rows of cells, which is within the
 limit of 12 um and carries the bus between stacked lane pairs (M5) and the
 event links into statistics (M4). The die is derived in the following
 table.
