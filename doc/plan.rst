@@ -485,14 +485,19 @@ stands near the middle of the core. With leaves of 20 sinks the 5,391
 register and clock-gate pins need about 300 leaves, which two branch
 levels of 4 and 30 buffers feed, so each register sees four cells. The
 clock gates sit at the leaf level. The memories' clock pins stay on the
-register tree, each on an x16f buffer of its own beside the nearest leaf
-buffer, fed from the same net. The spread of the registers' arrivals is
-expected within 20 ps.
+register tree, each on a buffer of its own beside the nearest leaf
+buffer, fed from the same net. That buffer is an LVT x12, because an x16f
+SLVT at the flow-state memory's pin, where the rows end at the macro, drew
+the lane pair's VDD drop over its 1% share (run H1). The spread of the
+registers' arrivals is expected within 20 ps.
 
 Statistics is 440 um tall with its pin at the middle of the west edge.
 Its trunk runs about 220 um each way, which takes one branch level more
 than a lane pair, so the registers see five cells and the spread is
-expected within 35 ps. The memories are clocked as in the lane pair.
+expected within 35 ps. The memories are clocked as in the lane pair, each
+on an x16f SLVT buffer. The leaf's own, slower cell (run T2) gained their
+write data 2 ps of setup and cost 312 delay cells for the memories' 50 ps
+hold.
 
 The top's ``clk`` pin sits at the middle of the west edge and the root
 beside it. The root drives three branches: one north to lane pairs 0 and

@@ -81,13 +81,16 @@ set output_port_buffer     BUFx4_ASAP7_75t_R
 # SLVT buffers from x8 to x24. At the slow corner an x16f takes 26 to 32 ps
 # into 20 to 40 fF, where the LVT x12 of release 1.1 took 38 to 48. The
 # clock gates take the x4 SLVT cell, which drives its registers without a
-# buffer behind it, so a gated branch is no deeper than a free one.
+# buffer behind it, so a gated branch is no deeper than a free one. The
+# memories keep release 1.1's LVT x12: an x16f SLVT at the port 0 flow-state
+# memory's clock pin, where the rows end at the macro, took the VDD drop
+# there from 5.1 to 7.5 mV, over the lane pair's 1% share.
 set clock_buffers          {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer      BUFx24_ASAP7_75t_SL
 set clock_gate_cell        ICGx4_ASAP7_75t_SL
 set clock_cluster_size     20
 set clock_cluster_diameter 20
-set memory_clock_buffer    BUFx16f_ASAP7_75t_SL
+set memory_clock_buffer    BUFx12_ASAP7_75t_L
 
 # -----------------------------------------------------------------------------
 # Timing repair
