@@ -20,16 +20,18 @@ set axi_period [dict get {func 2000 layout 2000 shift 10000} $mode]
 create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks {clk axi_clk}]
-# Hold repair in the layout aims its margin past the uncertainty
+# Hold repair in the layout aims its margin past the uncertainty, and a
+# margin more on the paths between the two clocks
 set hold_repair_margin [expr {[info exists ::hold_repair_margin] ? $::hold_repair_margin : 0}]
+set crossing_repair_margin [expr {[info exists ::crossing_repair_margin] ? $::crossing_repair_margin : 0}]
 set_clock_uncertainty -hold [expr {8 + $hold_repair_margin}] [get_clocks {clk axi_clk}]
 
 # The pin-to-pin skew between the two clocks may reach 25 ps at any corner,
 # so paths between them carry that much more on setup and hold.
 set_clock_uncertainty -from clk -to axi_clk -setup 55
-set_clock_uncertainty -from clk -to axi_clk -hold [expr {33 + $hold_repair_margin}]
+set_clock_uncertainty -from clk -to axi_clk -hold [expr {33 + $hold_repair_margin + $crossing_repair_margin}]
 set_clock_uncertainty -from axi_clk -to clk -setup 55
-set_clock_uncertainty -from axi_clk -to clk -hold [expr {33 + $hold_repair_margin}]
+set_clock_uncertainty -from axi_clk -to clk -hold [expr {33 + $hold_repair_margin + $crossing_repair_margin}]
 
 # -----------------------------------------------------------------------------
 # Scan enable

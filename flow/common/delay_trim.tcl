@@ -158,6 +158,7 @@ proc trim_delay_cells {cells margin guard corners table {floors {}}} {
     # Slack over the margin, delay cells free
     set saved_margin [expr {[info exists ::hold_repair_margin] ? $::hold_repair_margin : 0}]
     set ::hold_repair_margin $margin
+    set ::crossing_repair_margin [crossing_margin]
     read_constraints
     set_propagated_clock [all_clocks]
     unset_dont_use $cells
@@ -295,6 +296,7 @@ proc trim_delay_cells {cells margin guard corners table {floors {}}} {
     }
     set_dont_use $cells
     set ::hold_repair_margin $saved_margin
+    set ::crossing_repair_margin 0
     read_constraints
     set_propagated_clock [all_clocks]
 

@@ -131,14 +131,21 @@ proc read_constraints {} {
 # buffers.
 proc repair_hold {margin buffer_percent} {
     set ::hold_repair_margin $margin
+    set ::crossing_repair_margin [crossing_margin]
     read_constraints
     set_propagated_clock [all_clocks]
     unset_dont_use $::hold_cells
     repair_timing -hold -hold_margin -0.01 -max_buffer_percent $buffer_percent
     set_dont_use $::hold_cells
     set ::hold_repair_margin 0
+    set ::crossing_repair_margin 0
     read_constraints
     set_propagated_clock [all_clocks]
+}
+
+# The margin that a level's settings add on paths between two clocks, or 0
+proc crossing_margin {} {
+    return [expr {[info exists ::crossing_hold_margin] ? $::crossing_hold_margin : 0}]
 }
 
 # Wire estimates for placement timing. Clock wires are taken as M5 wires,

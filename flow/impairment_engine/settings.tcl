@@ -115,6 +115,13 @@ set route_hold_margin      4
 set final_hold_margin      4
 set trim_guard             2
 
+# Paths between the two clocks share no clock path, so the difference
+# between the layout's extraction and sign-off's on both trees counts in
+# full there. Sign-off read the clk tree to the exchange registers 5.5 ps
+# later than the final stage did (run F4), and one such path missed hold by
+# 0.04 ps, so these paths are repaired and trimmed to 6 ps more.
+set crossing_hold_margin   6
+
 # The kit's delay cells, which the platform bars with all weak cells, give
 # hold repair its delay in one cell where buffers take three or four
 set hold_cells             {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
