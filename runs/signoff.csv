@@ -1,44 +1,44 @@
 name,figure,value
 impairment_engine,bench_max_latency_cycles,10
 impairment_engine,bench_min_port_mpps,333.3
-impairment_engine,cell_area_um2,3519.41
+impairment_engine,cell_area_um2,3410.32
 impairment_engine,core_area_um2,94433.6
 impairment_engine,die_area_um2,95848.2
 impairment_engine,excepted_endpoints,8
 impairment_engine,exceptions,4
-impairment_engine,hold_slack_ns,0.009727
+impairment_engine,hold_slack_ns,0.004857
 impairment_engine,max_delays_ns,1
 impairment_engine,period_ns,1
-impairment_engine,power_mw,228.538
-impairment_engine,setup_slack_ns,0.02519
+impairment_engine,power_mw,233.207
+impairment_engine,setup_slack_ns,0.043987
 impairment_engine,synth_cells,13809
 impairment_engine,timed_endpoints,35224
-impairment_engine,wire_length_um,200534
+impairment_engine,wire_length_um,199549
 lane_pair,bench_max_latency_cycles,10
 lane_pair,bench_min_port_mpps,333.3
-lane_pair,cell_area_um2,3371.6
+lane_pair,cell_area_um2,3361.67
 lane_pair,core_area_um2,12748.3
 lane_pair,die_area_um2,13244.7
 lane_pair,excepted_endpoints,0
 lane_pair,exceptions,2
-lane_pair,hold_slack_ns,0.0032
+lane_pair,hold_slack_ns,0.003579
 lane_pair,period_ns,1
-lane_pair,power_mw,41.2825
-lane_pair,setup_slack_ns,0.021557
+lane_pair,power_mw,42.1334
+lane_pair,setup_slack_ns,0.031317
 lane_pair,synth_cells,15634
 lane_pair,timed_endpoints,25328
-lane_pair,wire_length_um,240539
+lane_pair,wire_length_um,238828
 statistics,bench_max_latency_cycles,10
 statistics,bench_min_port_mpps,333.3
-statistics,cell_area_um2,1883.84
+statistics,cell_area_um2,1852.94
 statistics,core_area_um2,24873.2
 statistics,die_area_um2,25919.3
 statistics,excepted_endpoints,0
 statistics,exceptions,2
-statistics,hold_slack_ns,0.004654
+statistics,hold_slack_ns,0.004329
 statistics,period_ns,1
-statistics,power_mw,51.0899
-statistics,setup_slack_ns,0.027668
+statistics,power_mw,51.6121
+statistics,setup_slack_ns,0.014865
 statistics,synth_cells,9532
 statistics,timed_endpoints,13954
-statistics,wire_length_um,185721
+statistics,wire_length_um,187043
