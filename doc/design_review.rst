@@ -340,7 +340,7 @@ was made in the plan, and where it says so in the flow, before run H1.
        extracted routes at both corners and expected from 0 to 20 ps at
        slow with the same sign at fast.
      - The flow's partition clock records and the clock report of the
-       final layouts, at both corners (run H1: +12.1 and +9.7 ps).
+       final layouts, at both corners (run H4: +17.6 and +14.4 ps).
    * - DR-24
      - medium
      - "The crossing's hold is met by the clocks" fails in both
@@ -380,7 +380,7 @@ was made in the plan, and where it says so in the flow, before run H1.
      - None in the plan. The tree builder sizes each leaf's load to its
        slew aim, and a gate's registers stay a few fF.
      - The routed trees' worst clock pin slew at slow, 40.0 ps in the lane
-       pair and 44.8 ps in statistics (run H1), and the sign-off's clock
+       pair and 44.8 ps in statistics (run H4), and the sign-off's clock
        slew check at the typical corner.
    * - DR-28
      - low

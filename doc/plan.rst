@@ -488,7 +488,7 @@ clock gates sit at the leaf level. The memories' clock pins stay on the
 register tree, each on a buffer of its own beside the nearest leaf
 buffer, fed from the same net. That buffer is an LVT x12, because an x16f
 SLVT at the flow-state memory's pin, where the rows end at the macro, drew
-the lane pair's VDD drop over its 1% share (run H1). The spread of the
+the lane pair's VDD drop over its 1% share (run G3). The spread of the
 registers' arrivals is expected within 20 ps.
 
 Statistics is 440 um tall with its pin at the middle of the west edge.
