@@ -43,16 +43,16 @@ abstract obstructs M1 to M7 over the whole block.
 
 The block takes two clocks, listed in the following table with the
 insertion delay from the pin to the mean of the registers, at slow and
-fast by the clock report on the extracted final layout (run F3), and at
-typical for ``clk`` by the top's typical timing view (run F3, the mean over
+fast by the clock report on the extracted final layout (run F5), and at
+typical for ``clk`` by the top's typical timing view (run F5, the mean over
 the ``clk`` and ``axi_clk`` registers together). The typical corner of
 ``axi_clk`` was not measured alone.
 
 =========== ========== ========= ==================================== ======================
 Pin         Function   Shift     Insertion delay, slow / typ. / fast   Registers
 =========== ========== ========= ==================================== ======================
-``clk``     1.0 GHz    100 MHz   360.2 / 264.5 / 209.9 ps             top, both partitions
-``axi_clk`` 500 MHz    100 MHz   379.4 / - / 204.0 ps                 AXI slave in the top
+``clk``     1.0 GHz    100 MHz   258.8 / 201.2 / 170.9 ps             top, both partitions
+``axi_clk`` 500 MHz    100 MHz   277.1 / - / 185.1 ps                 AXI slave in the top
 =========== ========== ========= ==================================== ======================
 
 ``axi_clk`` must be divided from the core clock by the chip's clock
@@ -64,10 +64,11 @@ has no synchronizer on them, so a larger skew or a different phase breaks it.
 Both clocks must run while either reset is asserted. In shift mode both pins
 carry the 100 MHz shift clock. Inside the block the partitions' registers
 arrive within 10 ps of the mean of the top's ``clk`` registers at both
-corners (-1.8 to +0.6 ps at slow, -1.4 to +0.3 ps at fast), and the
-``axi_clk`` registers 19.2 ps after (slow) and 5.9 ps before (fast) the
-``clk`` registers, which the timing of every path between the two clocks
-includes.
+corners (-0.3 to +3.5 ps at slow, -0.3 to +4.7 ps at fast), and the
+``axi_clk`` registers 17.6 ps (slow) and 14.4 ps (fast) after the ``clk``
+registers that exchange data with them, which the timing of every path
+between the two clocks includes. The trees of every level are given in the plan, section
+8.6, and measured level by level in ``runs/clock_trees_second.rst``.
 
 4. Resets
 =========
@@ -148,15 +149,15 @@ arrival, and the windows are chained between the levels, so that an
 output's window, moved by the channel and the 30 ps clock offset allowed
 between instances, lies inside the window of the input that it feeds. The
 derivation and the chain are given in the plan, section 9.1. The following
-table gives, for every port group of every instance, the window, and the
-earliest and latest flat arrival and the worst setup and hold slack with
-release 1.0's budgets (run F2) and with release 1.1's (run C7), in ps, over
-the slow and fast corners and both modes. It was written by
-``scripts/budget_table.py --rst`` from the flat timing tables of both runs.
-Run F2's arrivals count from the instance's midway mean clock arrival, and
-run C7's in the frames of the partitions' constraints (hold from the early
-mean, and setup at inputs from the late one). Every arrival of run C7 lies
-inside its window, and ``make flat-timing`` fails when one does not.
+table gives, for every port group of every instance, the window of
+release 1.2, and the earliest and latest flat arrival and the worst setup
+and hold slack of release 1.1's layouts (run F3) and of release 1.2's (run
+F5), in ps, over the slow and fast corners and both modes. It was written
+by ``scripts/budget_table.py --rst`` from the flat timing tables of both
+runs. The arrivals of both runs count in the frames of the partitions'
+constraints (hold from the early mean, and setup at inputs from the late
+one). Every arrival of run F5 lies inside its window, and ``make
+flat-timing`` fails when one does not.
 
 .. list-table::
    :header-rows: 1
@@ -170,312 +171,312 @@ inside its window, and ``make flat-timing`` fails when one does not.
      - After: setup / hold
    * - ``core_rst``
      - lane_pair_0
-     - 20 to 620
-     - 146.3 / 410.0
-     - 482.5 / 144.8
+     - 16 to 620
      - 166.3 / 399.4
      - 428.5 / 164.0
+     - 166.0 / 404.5
+     - 432.5 / 162.7
    * - ``core_rst``
      - lane_pair_1
-     - 20 to 620
-     - 107.3 / 324.0
-     - 575.1 / 103.2
+     - 16 to 620
      - 112.2 / 278.8
      - 548.9 / 108.6
+     - 100.3 / 251.4
+     - 585.3 / 97.6
    * - ``core_rst``
      - lane_pair_2
-     - 20 to 620
-     - 102.8 / 313.3
-     - 570.8 / 95.3
+     - 16 to 620
      - 113.9 / 273.5
      - 562.4 / 117.5
+     - 91.3 / 218.7
+     - 626.4 / 95.8
    * - ``core_rst``
      - lane_pair_3
-     - 20 to 620
-     - 140.8 / 400.3
-     - 482.8 / 134.0
+     - 16 to 620
      - 160.7 / 368.3
      - 469.8 / 164.7
+     - 163.5 / 382.0
+     - 461.2 / 166.6
    * - ``acc_*``
      - lane_pair_0
-     - 25 to 400
-     - 33.9 / 264.3
-     - 583.1 / 46.2
+     - 20 to 400
      - 53.0 / 232.1
      - 634.8 / 34.5
+     - 45.1 / 226.7
+     - 651.7 / 33.6
    * - ``acc_*``
      - lane_pair_1
-     - 25 to 400
-     - 33.1 / 278.9
-     - 569.8 / 43.2
+     - 20 to 400
      - 52.5 / 243.2
      - 617.3 / 33.5
+     - 48.6 / 235.0
+     - 638.5 / 36.9
    * - ``acc_*``
      - lane_pair_2
-     - 25 to 400
-     - 36.5 / 281.1
-     - 565.7 / 48.3
+     - 20 to 400
      - 52.6 / 286.9
      - 571.9 / 34.9
+     - 51.1 / 232.5
+     - 638.8 / 39.2
    * - ``acc_*``
      - lane_pair_3
-     - 25 to 400
-     - 29.7 / 282.6
-     - 548.2 / 39.7
+     - 20 to 400
      - 51.1 / 225.4
      - 646.3 / 31.7
+     - 50.9 / 225.7
+     - 651.5 / 36.8
    * - ``hold_*``
      - lane_pair_0
-     - 25 to 390
-     - 37.4 / 256.7
-     - 590.0 / 50.0
+     - 20 to 390
      - 54.4 / 235.7
      - 603.1 / 42.6
+     - 48.4 / 209.1
+     - 653.0 / 42.4
    * - ``hold_*``
      - lane_pair_1
-     - 25 to 390
-     - 38.7 / 252.2
-     - 588.7 / 52.2
+     - 20 to 390
      - 55.9 / 244.9
      - 610.8 / 46.3
+     - 52.2 / 234.9
+     - 639.4 / 40.5
    * - ``hold_*``
      - lane_pair_2
-     - 25 to 390
-     - 39.7 / 279.5
-     - 561.1 / 51.3
+     - 20 to 390
      - 51.4 / 258.2
      - 610.4 / 39.0
+     - 54.5 / 232.3
+     - 616.6 / 45.4
    * - ``hold_*``
      - lane_pair_3
-     - 25 to 390
-     - 34.0 / 235.4
-     - 607.1 / 47.4
+     - 20 to 390
      - 51.3 / 261.2
      - 607.2 / 40.1
+     - 50.8 / 221.3
+     - 637.1 / 45.4
    * - ``tw_*``
      - lane_pair_0
-     - 25 to 480
-     - 36.7 / 407.8
-     - 276.1 / 48.4
+     - 20 to 480
      - 53.8 / 327.6
      - 330.5 / 43.8
+     - 48.3 / 331.2
+     - 326.5 / 35.4
    * - ``tw_*``
      - lane_pair_1
-     - 25 to 480
-     - 34.6 / 191.6
-     - 492.1 / 46.4
+     - 20 to 480
      - 51.6 / 176.3
      - 484.0 / 37.8
+     - 46.6 / 183.3
+     - 478.0 / 33.7
    * - ``tw_*``
      - lane_pair_2
-     - 25 to 480
-     - 33.6 / 248.5
-     - 422.7 / 45.3
+     - 20 to 480
      - 51.5 / 192.9
      - 467.4 / 37.8
+     - 51.6 / 189.7
+     - 460.9 / 37.6
    * - ``tw_*``
      - lane_pair_3
-     - 25 to 480
-     - 34.6 / 329.3
-     - 348.4 / 50.7
+     - 20 to 480
      - 52.1 / 386.2
      - 258.3 / 41.0
+     - 53.2 / 337.4
+     - 323.8 / 40.7
    * - ``port_open*``
      - lane_pair_0
      - 38 to 210
-     - 45.6 / 167.3
-     - 737.4 / 47.1
      - 51.2 / 176.4
      - 760.6 / 30.3
+     - 54.8 / 162.6
+     - 759.8 / 44.2
    * - ``port_open*``
      - lane_pair_1
      - 38 to 210
-     - 46.2 / 168.2
-     - 725.7 / 46.5
      - 53.1 / 180.8
      - 753.9 / 30.9
+     - 56.0 / 164.7
+     - 759.9 / 41.2
    * - ``port_open*``
      - lane_pair_2
      - 38 to 210
-     - 45.6 / 170.7
-     - 698.7 / 47.7
      - 51.8 / 175.6
      - 756.5 / 33.8
+     - 55.1 / 162.5
+     - 767.3 / 35.2
    * - ``port_open*``
      - lane_pair_3
      - 38 to 210
-     - 45.6 / 172.1
-     - 718.6 / 53.2
      - 53.2 / 177.0
      - 746.7 / 37.8
+     - 55.4 / 163.5
+     - 761.5 / 39.0
    * - ``port_floor*``
      - lane_pair_0
      - 33 to 220
-     - 40.5 / 190.6
-     - 741.3 / 28.4
      - 47.7 / 177.4
      - 788.1 / 13.9
+     - 49.3 / 160.5
+     - 792.6 / 25.1
    * - ``port_floor*``
      - lane_pair_1
      - 33 to 220
-     - 43.7 / 192.4
-     - 728.2 / 32.6
      - 49.0 / 182.2
      - 765.4 / 13.1
+     - 49.4 / 165.7
+     - 788.0 / 21.0
    * - ``port_floor*``
      - lane_pair_2
      - 33 to 220
-     - 43.6 / 191.1
-     - 697.6 / 42.5
      - 47.6 / 177.2
      - 783.9 / 16.2
+     - 49.8 / 160.6
+     - 800.3 / 15.8
    * - ``port_floor*``
      - lane_pair_3
      - 33 to 220
-     - 41.0 / 195.0
-     - 725.7 / 33.5
      - 47.5 / 177.9
      - 781.9 / 16.7
+     - 49.8 / 164.4
+     - 795.5 / 16.9
    * - ``vrd_*``
      - lane_pair_0
      - 28 to 240
-     - 38.7 / 175.6
-     - 466.8 / 41.7
      - 47.9 / 182.9
      - 509.0 / 29.4
+     - 52.5 / 163.4
+     - 488.4 / 42.7
    * - ``vrd_*``
      - lane_pair_1
      - 28 to 240
-     - 39.3 / 177.5
-     - 495.8 / 40.8
      - 48.9 / 176.5
      - 491.8 / 25.2
+     - 53.3 / 163.3
+     - 507.1 / 29.4
    * - ``vrd_*``
      - lane_pair_2
      - 28 to 240
-     - 40.0 / 176.5
-     - 455.9 / 42.1
      - 48.9 / 181.8
      - 505.5 / 31.5
+     - 53.5 / 161.0
+     - 508.4 / 31.7
    * - ``vrd_*``
      - lane_pair_3
      - 28 to 240
-     - 37.8 / 174.0
-     - 415.1 / 46.8
      - 47.8 / 175.4
      - 491.8 / 32.7
+     - 52.8 / 156.0
+     - 502.4 / 35.2
    * - ``evt_*``
      - lane_pair_0
      - 63 to 280
-     - 55.7 / 194.2
-     - 550.7 / 46.9
      - 76.0 / 259.1
      - 538.1 / 50.9
+     - 73.8 / 232.9
+     - 557.0 / 50.5
    * - ``evt_*``
      - lane_pair_1
      - 63 to 280
-     - 52.4 / 194.4
-     - 657.7 / 39.5
      - 76.0 / 258.7
      - 638.7 / 58.2
+     - 74.2 / 232.3
+     - 652.5 / 52.3
    * - ``evt_*``
      - lane_pair_2
      - 63 to 280
-     - 52.3 / 194.4
-     - 606.4 / 50.3
      - 76.7 / 256.6
      - 557.6 / 57.0
+     - 73.8 / 232.7
+     - 579.5 / 51.3
    * - ``evt_*``
      - lane_pair_3
      - 63 to 280
-     - 51.9 / 194.0
-     - 473.5 / 50.3
      - 76.8 / 252.4
      - 446.5 / 58.2
+     - 73.9 / 221.0
+     - 508.5 / 59.9
    * - ``bus_in*``
      - lane_pair_0
-     - 30 to 820
-     - 55.1 / 774.2
-     - 62.8 / 47.1
+     - 28 to 820
      - 64.3 / 748.8
      - 92.1 / 31.9
+     - 55.2 / 710.5
+     - 127.7 / 23.7
    * - ``bus_in*``
      - lane_pair_1
-     - 30 to 820
-     - 60.0 / 283.8
-     - 584.3 / 68.1
+     - 28 to 820
      - 74.0 / 288.0
      - 578.9 / 64.6
+     - 84.2 / 275.7
+     - 602.1 / 63.2
    * - ``bus_in*``
      - lane_pair_2
-     - 30 to 820
-     - 57.6 / 285.6
-     - 573.3 / 60.1
+     - 28 to 820
      - 73.9 / 285.6
      - 570.5 / 57.7
+     - 81.2 / 271.7
+     - 598.1 / 54.6
    * - ``bus_in*``
      - lane_pair_3
-     - 30 to 820
-     - 53.4 / 281.9
-     - 586.3 / 61.1
+     - 28 to 820
      - 71.7 / 284.1
      - 582.6 / 62.3
+     - 79.6 / 271.3
+     - 606.1 / 58.1
    * - ``bus_out*``
      - lane_pair_0
-     - 60 to 350
-     - 58.2 / 286.0
-     - 584.3 / 68.1
+     - 58 to 350
      - 72.2 / 334.8
      - 578.9 / 64.6
+     - 81.9 / 308.6
+     - 602.1 / 63.2
    * - ``bus_out*``
      - lane_pair_1
-     - 60 to 350
-     - 58.4 / 286.3
-     - 573.3 / 60.1
+     - 58 to 350
      - 72.3 / 334.7
      - 570.5 / 57.7
+     - 81.9 / 307.9
+     - 598.1 / 54.6
    * - ``bus_out*``
      - lane_pair_2
-     - 60 to 350
-     - 58.3 / 286.2
-     - 586.3 / 61.1
+     - 58 to 350
      - 72.3 / 334.2
      - 582.6 / 62.3
+     - 81.9 / 308.3
+     - 606.1 / 58.1
    * - ``bus_out*``
      - lane_pair_3
-     - 60 to 350
-     - 56.5 / 294.5
-     - 141.0 / 88.7
+     - 58 to 350
      - 69.4 / 332.2
      - 137.6 / 83.5
+     - 70.2 / 308.2
+     - 148.9 / 85.9
    * - ``scan_in*``
      - lane_pair_0
      - 0 to 790
-     - 61.1 / 734.2
-     - 83.4 / 80.2
      - 77.3 / 671.8
      - 123.7 / 78.2
+     - 68.3 / 711.2
+     - 111.9 / 71.2
    * - ``scan_in*``
      - lane_pair_1
      - 0 to 790
-     - 14.0 / 619.5
-     - 196.8 / 35.6
      - 43.1 / 613.4
      - 175.6 / 47.1
+     - 29.3 / 601.7
+     - 198.0 / 33.8
    * - ``scan_in*``
      - lane_pair_2
      - 0 to 790
-     - 15.9 / 589.8
-     - 216.4 / 35.6
      - 28.0 / 566.5
      - 223.1 / 30.8
+     - 27.7 / 570.8
+     - 230.1 / 31.1
    * - ``scan_in*``
      - lane_pair_3
      - 0 to 790
-     - 52.1 / 738.6
-     - 84.7 / 73.8
      - 53.2 / 660.6
      - 131.1 / 55.9
+     - 76.0 / 716.5
+     - 107.0 / 83.1
    * - ``scan_en``
      - lane_pair_0
      - - to -
@@ -507,73 +508,73 @@ inside its window, and ``make flat-timing`` fails when one does not.
    * - ``scan_out*``
      - lane_pair_0
      - 28 to 360
-     - 88.2 / 321.6
-     - 98.3 / 143.2
      - 56.1 / 285.3
      - 136.2 / 132.1
+     - 58.4 / 299.7
+     - 92.6 / 132.7
    * - ``scan_out*``
      - lane_pair_1
      - 28 to 360
-     - 89.1 / 319.2
-     - 88.6 / 137.5
      - 57.0 / 280.7
      - 151.6 / 92.2
+     - 59.1 / 297.8
+     - 103.7 / 93.3
    * - ``scan_out*``
      - lane_pair_2
      - 28 to 360
-     - 89.5 / 321.2
-     - 109.0 / 127.2
      - 56.8 / 290.2
      - 166.6 / 90.0
+     - 59.7 / 301.4
+     - 131.8 / 79.8
    * - ``scan_out*``
      - lane_pair_3
      - 28 to 360
-     - 89.6 / 318.3
-     - 81.2 / 150.0
      - 57.1 / 291.1
      - 147.1 / 128.3
+     - 59.7 / 288.3
+     - 113.3 / 122.5
    * - ``core_rst``
      - statistics
-     - 10 to 500
-     - 137.0 / 393.1
-     - 474.7 / 145.4
+     - 22 to 500
      - 130.3 / 304.3
      - 499.4 / 136.5
+     - 150.8 / 360.3
+     - 477.6 / 145.8
    * - ``evt_*``
      - statistics
      - 33 to 320
-     - 48.9 / 199.7
-     - 473.5 / 39.5
      - 77.8 / 202.1
      - 446.5 / 50.9
+     - 70.5 / 181.7
+     - 508.5 / 50.5
    * - ``cnt_req_*``
      - statistics
      - 15 to 490
-     - 62.6 / 343.5
-     - 527.6 / 64.0
      - 77.5 / 367.5
      - 375.1 / 67.6
+     - 94.8 / 333.0
+     - 522.1 / 92.6
    * - ``cnt_rsp_*``
      - statistics
      - 33 to 220
-     - 52.3 / 210.2
-     - 305.9 / 94.7
      - 52.2 / 169.5
      - 186.5 / 79.0
+     - 52.1 / 161.0
+     - 199.6 / 82.9
    * - ``stats_ready``
      - statistics
      - 28 to 190
-     - 44.5 / 158.0
-     - 518.3 / 125.0
      - 51.8 / 167.4
      - 618.7 / 83.3
+     - 54.2 / 160.8
+     - 646.2 / 87.0
    * - ``scan_in*``
      - statistics
      - 0 to 770
-     - 51.3 / 669.7
-     - 137.0 / 79.0
      - 67.5 / 652.0
      - 158.9 / 72.8
+     - 63.8 / 681.0
+     - 125.7 / 73.9
    * - ``scan_en``
      - statistics
      - - to -
@@ -584,13 +585,13 @@ inside its window, and ``make flat-timing`` fails when one does not.
    * - ``scan_out*``
      - statistics
      - 28 to 340
-     - 81.9 / 288.9
-     - 91.5 / 148.2
      - 97.8 / 299.0
      - 116.9 / 136.9
+     - 95.0 / 272.3
+     - 111.3 / 145.3
 
 The full tables, with the worst setup path through each group at every
-corner and mode, are in ``runs/impairment_engine_flat_timing_fifth.txt``.
+corner and mode, are in ``runs/impairment_engine_flat_timing_sixth.txt``.
 
 8. Scan
 =======
@@ -620,7 +621,7 @@ The block's supply pins are its M8 and M9 straps (section 2), and the
 chip's bumps must feed every M9 pair. The power of each level on the
 testbench's workload run (typical corner, activity from the RTL simulation
 without cell delays, so glitch power is left out) and its static IR drop,
-both by the sign-off command, are given in the following table (run F3).
+both by the sign-off command, are given in the following table (run F5).
 The memories count with the specification's 3 mW per 256x128 and 1.5 mW
 per smaller macro, so these figures are estimates. The drop of each level
 is taken with its own supply pins as ideal feeds: the partitions' M6 pins,
@@ -629,17 +630,19 @@ and the top's M9 straps.
 =============== ========== ============ ========================= ============
 Level           Instances  Power each   IR drop, VDD / VSS        Share
 =============== ========== ============ ========================= ============
-lane pair       4          41.3 mW      0.73% / 0.50%             1%
-statistics      1          51.1 mW      0.52% / 0.48%             1%
-top             1          228.5 mW     1.07% / 0.94%             2%
+lane pair       4          42.1 mW      0.66% / 0.60%             1%
+statistics      1          51.6 mW      0.57% / 0.53%             1%
+top             1          233.2 mW     1.09% / 0.96%             2%
 =============== ========== ============ ========================= ============
 
-The top's 228.5 mW counts each partition with the power of its own run,
-and 216.2 mW of it is the partitions' own. The top's drop is
-worst over lane pairs 0 and 1, whose current it carries from M9 through M8
-and M7. The drops of the top and of the worst partition add to 1.80% on VDD
-and 1.44% on VSS, within the 3% per rail of the specification, which the
-IR split check holds. The drop along M9 from the chip's bumps to the
+The top's 233.2 mW counts each partition with the power of its own run,
+and 220.1 mW of it is the partitions' own. The clock network (tree cells
+with their nets, and the registers' clock pins) takes 8.3 mW of each lane
+pair, 3.8 mW of statistics and 8.4 mW of the top's own logic, by ``make
+clock-power``. The top's drop is worst over lane pairs 0 and 1, whose
+current it carries from M9 through M8 and M7. The drops of the top and of
+the worst partition add to 1.75% on VDD and 1.56% on VSS, within the 3%
+per rail of the specification, which the IR split check holds. The drop along M9 from the chip's bumps to the
 block's straps comes on top and is the chip's to keep within the rest.
 
 10. Hand-off views
@@ -685,7 +688,8 @@ reset simulation, flat timing with every partition instance held to its
 budgets, the clock report, the top's views against flat timing, and the
 SLVT share, utilization, channel widths and IR split. Every delay cell of
 the final layouts was classified by the hold path that it protects
-(``runs/delay_cells_first.rst``). The typical corner
+(``runs/clock_trees_second.rst``, section 4), and each clock tree was
+measured level by level. The typical corner
 was timed only in the views. The memories' timing and power are the kit's
 typical-only models with the specification's power figures, so every
 timing and power figure through them is an estimate. The block's GDS holds

@@ -2,7 +2,140 @@
 Headsail-IMP releases
 =====================================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 is release 1.1's design with clock trees built to a plan, the
+partitions' input minima derived again from them, and the delay cells that
+the trees and the repair left on paths that hold without them taken out by
+a stage of their own. The RTL, testbench, outline, floorplan and power
+grid are those of release 1.1 (RTL frozen at commit 34bb9e3). It was signed
+off by ``make signoff SIGNOFF_RELEASE=1`` on a clean checkout of commit
+0367f43, in which the sign-off command ran whole at every level against
+its release bars and ended SIGNOFF PASS, and the project's own checks
+passed (``runs/signoff_make_fourth.txt``, run F5).
+
+1.1 Changes from release 1.1
+----------------------------
+
+The changes are listed in the following table with their reasons. The run
+records are ``runs/clock_trees_first.rst`` (release 1.1's trees) and
+``runs/clock_trees_second.rst`` (this release's runs).
+
+============================== =============================================== ==============================================
+Change                         Reason                                          Effect
+============================== =============================================== ==============================================
+trees of SLVT x8 to x24        the LVT x4 to x12 trees put four to six cells   lane pair 173.6 to 138.3 ps, statistics
+buffers, x4 SLVT clock gates   of 30 to 45 ps before each register, and each   216.1 to 164.4 ps, top 360.2 to 258.8 ps
+that drive their registers     ICGx1 RVT gate a buffer behind it               (slow)
+the top's register branches    the tree builder left the partitions 16 to 18   partitions within 5 ps of the top's mean
+delayed until the partitions   ps after the top's registers, beyond its own
+come closer to them            skew limit
+``axi_clk`` delayed by the     release 1.1's RVT x4 chain put the AXI          offset +17.6 / +14.4 ps (slow /
+                                                                               fast), one sign
+``clk`` tree's own x16f SLVT   registers 19.2 ps after the exchange registers
+cell, to no earlier than its   at slow and 5.9 ps before them at fast
+exchange registers
+delay cells only in hold       the slew and port repair had taken 1,388 of     buffers where a buffer serves
+repair and partition padding   them as plain buffers at the top
+trim stage after the last      2,654 delay cells stood on paths that hold      delay cells 8,200 to 3,729
+hold repair (plan, 9.3)        without them
+input minima from the new      the minima follow the trees (plan, 9.1, step    the north port takes one or two delay cells a
+trees, the top's margin 6 ps   1), and the top's shorter branches take less    bit where it took two
+                               OCV
+============================== =============================================== ==============================================
+
+1.2 Results beside releases 1.1 and 1.0
+---------------------------------------
+
+The figures of the three releases are given in the following table, each
+from its release run (F2, F3 and F5). Power is the sign-off command's
+figure on the bench workload at the typical corner, and the clock network
+is the tree cells with the clock nets that they drive and the sinks' clock
+pins, by ``make clock-power``.
+
+=============================== ====================== ====================== ======================
+Figure                          Release 1.0 (F2)       Release 1.1 (F3)       Release 1.2 (F5)
+=============================== ====================== ====================== ======================
+setup, slow (lane pair, stats,  +7.1 / +25.7 / +22.1   +21.6 / +27.7 / +25.2  +31.3 / +14.9 / +44.0
+top), ps
+hold (same), ps                 +8.9 / +10.9 / +16.3   +3.2 / +4.7 / +9.7     +3.6 / +4.3 / +4.9
+flat timing, setup / hold, ps   +20.7 / +9.5           +14.9 / +5.4           +6.1 / +2.8
+delay cells (block)             20,585                 8,200                  3,729
+placed cells (block)            132,667                120,398                116,885
+``clk`` insertion, top, slow /  313.9 / 182.9          360.2 / 209.9          258.8 / 170.9
+fast, ps
+lane pair / statistics own      -                      173.6 / 216.1          138.3 / 164.4
+tree, slow, ps
+partitions from the top's mean  -0.1 to +8.4 (slow)    -1.8 to +0.6 (slow)    -0.3 to +3.5 (slow)
+power, lane pair / statistics / 41.58 / 51.15 /        41.28 / 51.09 /        42.13 / 51.61 /
+top, mW                         230.21                 228.54                 233.21
+clock network, lane pair /      -                      7.43 / 3.24 / 7.56     8.27 / 3.76 / 8.42
+statistics / top, mW
+=============================== ====================== ====================== ======================
+
+1.3 Checks and results
+----------------------
+
+The checks of run F5 are given in the following table. The hand-off views
+are those of section 3.1, built from release 1.2's files, and the flat
+timing record of the final layouts is
+``runs/impairment_engine_flat_timing_sixth.txt``.
+
+=============================== ================ ============================================ ======
+Check                           Levels           Result                                       Run
+=============================== ================ ============================================ ======
+sign-off command, release bars  every level      SIGNOFF PASS, 28 / 28 / 30 checks passed,    F5
+                                                 nothing open
+setup, slow corner              lane pair,       +31.3 / +14.9 / +44.0 ps                     F5
+                                statistics, top
+hold, every corner              same             +3.6 / +4.3 / +4.9 ps                        F5
+bench workload                  top              333.3 Mpps lowest port, 10 cycles latency    F5
+coverage, lines and branches    top              98.6% and 98.2%                              F5
+mutants, all and control        every level      29/30, 18/20 (top); 28/30, 16/20 (lane       F5
+                                                 pair); 27/30, 18/20 (statistics)
+static IR drop, sum per rail    block            1.75% VDD, 1.56% VSS of 3%                   F5
+power on the workload           top              233.2 mW (estimate, memories as specified)   F5
+die area goal                   top              95,848 um2, 218.592 x 438.480 um             F5
+scan shift simulation           every level      24 chains, longest 1,447 flops               F5
+four-state reset simulation     RTL, netlists    no control output unknown                    F5
+flat timing                     block            +6.1 ps setup, +2.8 ps hold, every           F5
+                                                 instance inside its budgets
+clock report                    every level      partitions -0.3 to +3.5 ps (slow) and -0.3   F5
+                                                 to +4.7 ps (fast) from the top's mean
+top views against flat timing   top              no port group stated less than flat          F5
+SLVT share                      block            6.6% (limit 28%)                             F5
+utilization at start            partitions       53.7% and 52.0% (targets 54% and 52%)        F5
+channel widths                  top              6.48 um (limit 12 um)                        F5
+continuous integration          every level      10 passed, 0 failed                          CI
+=============================== ================ ============================================ ======
+
+The record of run F5 is ``runs/signoff_make_fourth.txt``. CI ran on a clean
+clone of commit d5e32b0, whose design and flow files are those of the
+release commit, with an empty HOME, in 576 s.
+
+1.4 Not checked
+---------------
+
+Everything listed in sections 2.4 and 3.3 still holds for release 1.2 but
+the item of 2,654 delay cells on paths that hold without them, which the
+trim closes down to the cells within its margin. In addition:
+
+* The top's port classes keep 2,716 delay cells (run H4), over the aim of
+  2,000: one for each west input against the specification's hold budget
+  of 0, and one or two for each north bit (``runs/clock_trees_second.rst``,
+  section 4).
+* The partitions' own trees are 9% and 14% shorter at the fast corner,
+  where the aim was 15%, and the clock network draws 4.6 mW more over the
+  block than in release 1.1.
+* The paths between the two clocks are repaired and trimmed to 6 ps more
+  than the others, because the layout's extraction and sign-off's differ
+  by that much on the top's clock trunks. The difference was measured on
+  one path, not over every trunk.
+* Runs E1 to E21 of the tree settings ran a copy of the tree stage that is
+  not in the repository, on placement estimates.
+
+2. Release 1.1
 ==============
 
 Release 1.1 is release 1.0's design with the hold delay cells removed at
@@ -14,7 +147,7 @@ sign-off command ran whole at every level against its release bars and
 ended SIGNOFF PASS, and the project's own checks passed
 (``runs/signoff_make_third.txt``, run F3).
 
-1.1 Changes from release 1.0
+2.1 Changes from release 1.0
 ----------------------------
 
 The changes are listed in the following table with their reasons. The run
@@ -39,7 +172,7 @@ the top's ECO reads its        the ECO saw the ``axi_clk`` tree 10 ps early    h
 extraction back by corner      and left the crossing at 1.2 ps
 ============================== =============================================== ==============================================
 
-1.2 Results beside release 1.0
+2.2 Results beside release 1.0
 ------------------------------
 
 The figures of both releases are given in the following table, each from
@@ -59,11 +192,11 @@ partitions from the top's mean  -0.1 to +8.4 ps (slow)       -1.8 to +0.6 ps (sl
 ``clk`` insertion, slow / fast  313.9 / 182.9 ps             360.2 / 209.9 ps
 =============================== ============================ ============================
 
-1.3 Checks and results
+2.3 Checks and results
 ----------------------
 
 The checks of run F3 are given in the following table. The hand-off views
-are those of section 2.1, built from release 1.1's files, and the flat
+are those of section 3.1, built from release 1.1's files, and the flat
 timing record of the final layouts is
 ``runs/impairment_engine_flat_timing_fifth.txt``.
 
@@ -99,10 +232,10 @@ The record of run F3 is ``runs/signoff_make_third.txt``. CI ran on a clean
 clone of commit 32ba10e, which changes only documents, records and the
 tool notes after 96a0c3c, with an empty HOME, in 494 s.
 
-1.4 Not checked
+2.4 Not checked
 ---------------
 
-Everything listed in section 2.3 still holds for release 1.1 but its last
+Everything listed in section 3.3 still holds for release 1.1 but its last
 item, which the chained budgets close. In addition:
 
 * 2,654 of the 8,200 delay cells stand on paths that hold without them
@@ -111,7 +244,7 @@ item, which the chained budgets close. In addition:
   own constraints and, at the top, in flat timing, with the estimate that
   a path without its delay cells loses their delay and nothing else.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 of Headsail-IMP is the impairment engine ``impairment_engine``
@@ -125,8 +258,8 @@ project's own checks passed (``runs/signoff_make_second.txt``, run F2). The
 block is 218.592 by 438.480 um in ASAP7 and runs at 1.0 GHz, with an AXI
 clock of 500 MHz.
 
-2. Hand-off views
-=================
+3.1 Hand-off views
+------------------
 
 The views are given in the following table. They are built from committed
 files, so none of them is committed. Every timing view rests on the
@@ -153,7 +286,7 @@ block, and the lane pair's one budget set with its flat slacks at every
 instance. The flat timing record of the final layouts is
 ``runs/impairment_engine_flat_timing_fourth.txt``.
 
-2.2 Checks and results
+3.2 Checks and results
 ----------------------
 
 The checks of run F2 are given in the following table.
@@ -190,7 +323,7 @@ The record of run F2 is ``runs/signoff_make_second.txt``. CI ran on a
 clean clone of commit bdb4826, which adds the coverage check to CI and
 changes no design or flow file, with an empty HOME, in 512 s.
 
-2.3 Not checked
+3.3 Not checked
 ---------------
 
 The following were not checked, or were checked only in part:

@@ -372,6 +372,127 @@ they are estimates. n/a marks a figure that the stage does not give.
      - 0
      - 3519
      - 26,052
+   * - G3
+     - b32ec43
+     - lane_pair
+     - H1's layout, whole sign-off with --record, FAIL on static IR drop (VDD 1.074% of 1%)
+     - +26.4
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 3359
+     - 20,230
+   * - G3
+     - b32ec43
+     - statistics
+     - H1's layout, whole sign-off PASS with --record
+     - +14.9
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 1853
+     - 11,359
+   * - F4
+     - 36a04f1
+     - lane_pair
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout, FAIL on the record of release 1.1 (power 2.1% over)
+     - +31.3
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 3362
+     - 20,285
+   * - F4
+     - 36a04f1
+     - statistics
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout, whole sign-off PASS against the release bars
+     - +14.9
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 1853
+     - 11,359
+   * - F4
+     - 36a04f1
+     - impairment_engine
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout, FAIL on hold (one crossing path, -0.04 ps), the record and the levels
+     - +42.7
+     - 0
+     - -0.04
+     - 0
+     - 0
+     - 3409
+     - 24,341
+   * - G4
+     - 36a04f1
+     - lane_pair
+     - H2's layout, whole sign-off PASS with --record
+     - +31.3
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 3362
+     - 20,285
+   * - G4
+     - 36a04f1
+     - statistics
+     - H2's layout, whole sign-off PASS with --record
+     - +14.9
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 1853
+     - 11,359
+   * - G4
+     - d5e32b0
+     - impairment_engine
+     - H4's layout, whole sign-off PASS with --record
+     - +44.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3410
+     - 24,386
+   * - F5
+     - 0367f43
+     - lane_pair
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout, whole sign-off PASS against the release bars
+     - +31.3
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 3362
+     - 20,285
+   * - F5
+     - 0367f43
+     - statistics
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout, whole sign-off PASS against the release bars
+     - +14.9
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 1853
+     - 11,359
+   * - F5
+     - 0367f43
+     - impairment_engine
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout, whole sign-off PASS against the release bars
+     - +44.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3410
+     - 24,386
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept
@@ -425,18 +546,32 @@ Record                                Decision
                                       it misses, and the chained budgets
 ``signoff_make_third.txt``            ``make signoff`` of release 1.1 from a clean
                                       checkout, against the release bars
+``clock_trees_first.rst``             release 1.1's clock trees level by level, their
+                                      power, and the cause of the top's growth over 1.0
+``clock_trees_second.rst``            runs E1 to E21, T1 to T6 and H1 to H4: trees to
+                                      the plan, minima from them, and the delay cell trim
+``clock_report_second.txt``           the clock report and the tree levels of the final
+                                      layouts
+``signoff_make_fourth.txt``           ``make signoff`` of release 1.2 from a clean
+                                      checkout, against the release bars
 ===================================== ======================================================
 
 Each routed level also has the excerpts of its sign-off reports
-(``NAME_signoff_first.txt``, ``NAME_signoff_third.txt``), and the top has
+(``NAME_signoff_first.txt``, ``NAME_signoff_third.txt``,
+``NAME_signoff_fourth.txt``), and the top has
 the flat timing tables (``impairment_engine_flat_timing_first.txt``,
 ``impairment_engine_flat_timing_third.txt``, for release 1.0's layouts with
 every instance's budgets before and after the rebudget
 ``impairment_engine_flat_timing_fourth.txt``, and for release 1.1's layouts
-against release 1.0's ``impairment_engine_flat_timing_fifth.txt``). The
+against release 1.0's ``impairment_engine_flat_timing_fifth.txt``, and for
+release 1.2's against release 1.1's
+``impairment_engine_flat_timing_sixth.txt``). The
 layout runs B1 and A1 to A8 were made from the working tree between commits
 f5c9485 and 7ff3119, and their figures are in ``closure_first.rst``. The
 layout runs C1 to C7 were made from the working tree between commits
 190a4f0 and 35cf182, and D1 and D2 from commit 96a0c3c with the changes to
 the partitions' hold repair that ``delay_cells_first.rst`` gives, which
-were not kept. Their figures are in that record.
+were not kept. Their figures are in that record. The runs E1 to E21, T1 to T6 and
+H1 to H4 were made from the working tree and commits between 2c46133 and
+d5e32b0, and their figures are in ``clock_trees_second.rst``; the table
+above gives their sign-off runs G3 and G4 and the release runs F4 and F5.
