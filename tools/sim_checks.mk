@@ -61,7 +61,9 @@ SCAN_NETLIST_DIR ?=
 SCAN_CHAINS_lane_pair         := 4
 SCAN_CHAINS_statistics        := 4
 SCAN_CHAINS_impairment_engine := 24
-SCAN_UNSCANNED_impairment_engine := --unscanned 'u_core_rst_sync.*' --unscanned 'u_axi_rst_sync.*'
+SCAN_UNSCANNED_lane_pair         := --unscanned 'spare_*'
+SCAN_UNSCANNED_statistics        := --unscanned 'spare_*'
+SCAN_UNSCANNED_impairment_engine := --unscanned 'u_core_rst_sync.*' --unscanned 'u_axi_rst_sync.*' --unscanned '*spare_*'
 
 define scan_shift_rule
 scan-shift-$(1):
