@@ -38,7 +38,7 @@ LAYOUT_BLOCKS_impairment_engine   := lane_pair statistics
 LAYOUT_COMMON := $(sort $(wildcard flow/common/*.tcl))
 LAYOUT_VIEW_CORNERS := slow typical fast
 
-layout_environment = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) PLACE_DIR=build/$(1)/place \
+layout_environment = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD=$(OPENROAD) LEVEL=$(1) PLACE_DIR=build/$(1)/place \
                      NETLIST=$(LAYOUT_NETLIST_$(1)) SDC=$(LAYOUT_SDC_$(1)) MODE=$(LAYOUT_MODE) \
                      BLOCK_VIEWS="$(LAYOUT_BLOCKS_$(1))"
 layout_run = taskset -c $(LAYOUT_CPUS_$(1)) $(ROUTER) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit

@@ -172,7 +172,7 @@ proc trim_delay_cells {cells margin guard corners table {floors {}}} {
     set order {}
     foreach cell [get_cells -filter "ref_name =~ HB*"] {
         set size [lsearch -exact $cells [get_property $cell ref_name]]
-        if {$size < 0} {
+        if {$size < 0 || [string match $::spare_prefix* [get_full_name $cell]]} {
             continue
         }
         set timing [delay_cell_timing $cell $corners]
@@ -383,11 +383,7 @@ proc route_delay_cell_changes {margin buffer_percent corners signal_layers prefi
     set violations [count_route_violations $::route_dir/${prefix}_drc.rpt]
 
     # Extract and catch misses
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $::route_dir/$prefix.spef
-    foreach corner $corners {
-        read_spef -corner $corner $::route_dir/$prefix.spef
-    }
+    extract_layout $::route_dir/$prefix.spef $corners
     set before [llength [get_cells -filter "ref_name =~ HB*"]]
     repair_hold $margin $buffer_percent
     set added [expr {[llength [get_cells -filter "ref_name =~ HB*"]] - $before}]
@@ -400,11 +396,7 @@ proc route_delay_cell_changes {margin buffer_percent corners signal_layers prefi
         detailed_route -output_drc $::route_dir/${prefix}_hold_drc.rpt \
             -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
         set violations [count_route_violations $::route_dir/${prefix}_hold_drc.rpt]
-        extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-        write_spef $::route_dir/$prefix.spef
-        foreach corner $corners {
-            read_spef -corner $corner $::route_dir/$prefix.spef
-        }
+        extract_layout $::route_dir/$prefix.spef $corners
         read_constraints
         set_propagated_clock [all_clocks]
     }

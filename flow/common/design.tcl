@@ -13,6 +13,9 @@ set ::corner_tags {slow SS typical TT fast FF}
 set ::vt_lef_tags {RVT R LVT L SLVT SL}
 set ::memories    {fakeram7_256x34 fakeram7_128x64 fakeram_256x128}
 
+# Spare cells of every level begin with this prefix
+set ::spare_prefix spare_
+
 # -----------------------------------------------------------------------------
 # Libraries
 # -----------------------------------------------------------------------------
@@ -43,15 +46,18 @@ proc read_libraries {corners} {
 }
 
 proc read_physical {} {
-    read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
+    set ::lef_files [list $::platform_dir/lef/asap7_tech_1x_201209.lef]
     foreach {vt tag} $::vt_lef_tags {
-        read_lef $::platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+        lappend ::lef_files $::platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
     }
     foreach memory $::memories {
-        read_lef $::platform_dir/lef/$memory.lef
+        lappend ::lef_files $::platform_dir/lef/$memory.lef
     }
     foreach {block views} [block_views] {
-        read_lef [dict get $views lef]
+        lappend ::lef_files [dict get $views lef]
+    }
+    foreach lef $::lef_files {
+        read_lef $lef
     }
 }
 
@@ -146,6 +152,28 @@ proc repair_hold {margin buffer_percent} {
 # The margin that a level's settings add on paths between two clocks, or 0
 proc crossing_margin {} {
     return [expr {[info exists ::crossing_hold_margin] ? $::crossing_hold_margin : 0}]
+}
+
+# The router's own extraction read 7 to 15% less capacitance than
+# sign-off's on the top's M7 clock trunks, and 5.8 ps less clock delay, so
+# every routed layout is extracted by OpenROAD's extractor from its DEF, as
+# sign-off's is. The parasitics are read back at each corner.
+proc extract_layout {spef corners} {
+    set stem [file rootname $spef]
+    write_def $stem.extract.def
+    if {[catch {exec env EXTRACT_DEF=$stem.extract.def EXTRACT_SPEF=$spef EXTRACT_LEFS=$::lef_files \
+            PLATFORM_DIR=$::platform_dir $::env(OPENROAD) -no_init -no_splash -threads 1 -exit \
+            $::flow_dir/common/extract.tcl > $stem.extract.log 2>@1} message]} {
+        error "extraction of $spef failed: $message (see $stem.extract.log)"
+    }
+    file delete $stem.extract.def
+    if {[llength $corners] > 1} {
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+    } else {
+        read_spef $spef
+    }
 }
 
 # Wire estimates for placement timing. Clock wires are taken as M5 wires,

@@ -39,11 +39,7 @@ route_violations detailed_route $::route_dir/detailed_route_drc.rpt
 # budgets once more. The wires of the cells that change are routed again.
 # The extraction is read back by corner, as the final stage reads it, since
 # alone it left the axi_clk tree 10 ps earlier than the final stage saw it.
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::route_dir/routed.spef
-foreach corner $timing_corners {
-    read_spef -corner $corner $::route_dir/routed.spef
-}
+extract_layout $::route_dir/routed.spef $timing_corners
 size_partition_clock_drivers $partition_clock_drivers {}
 puts "partition inputs: [pad_driven_partition_inputs $partition_input_margin $partition_input_delay_cells 4 \
     {}] delay cells in front of partition inputs on the extracted routes"
@@ -55,11 +51,7 @@ check_placement
 detailed_route -output_drc $::route_dir/clock_balance_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 route_violations clock_balance $::route_dir/clock_balance_drc.rpt
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::route_dir/routed.spef
-foreach corner $timing_corners {
-    read_spef -corner $corner $::route_dir/routed.spef
-}
+extract_layout $::route_dir/routed.spef $timing_corners
 report_partition_clocks routed
 
 save_stage 8_detailed_route

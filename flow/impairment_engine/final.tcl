@@ -44,11 +44,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_supply_layer_rc
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $final_dir/$::level.spef
-foreach corner $timing_corners {
-    read_spef -corner $corner $final_dir/$::level.spef
-}
+extract_layout $final_dir/$::level.spef $timing_corners
 report_partition_clocks final
 report_clock_tree final $timing_corners
 report_corner_timing final $timing_corners

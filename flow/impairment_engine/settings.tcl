@@ -115,12 +115,14 @@ set route_hold_margin      4
 set final_hold_margin      4
 set trim_guard             2
 
-# Paths between the two clocks share no clock path, so the difference
+# Paths between the two clocks share no clock path, so any difference
 # between the layout's extraction and sign-off's on both trees counts in
-# full there. Sign-off read the clk tree to the exchange registers 5.5 ps
-# later than the final stage did (run F4), and one such path missed hold by
-# 0.04 ps, so these paths are repaired and trimmed to 6 ps more.
-set crossing_hold_margin   6
+# full there. Run F4 missed hold by 0.04 ps on one such path, where the
+# router's own extraction read the clk tree 5.8 ps early. With the layout
+# extracted as sign-off extracts it, the worst clock net of the two
+# extractions differs by 0.00 ps at both corners (run X1), so these paths
+# get no margin of their own.
+set crossing_hold_margin   0
 
 # The kit's delay cells, which the platform bars with all weak cells, give
 # hold repair its delay in one cell where buffers take three or four

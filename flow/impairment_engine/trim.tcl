@@ -27,11 +27,7 @@ set_dont_use $dont_use_cells
 # A cell in front of a partition input also keeps the input's earliest
 # arrival at the partition's hold budget and the margin after its mean
 # clock arrival, as the padding set it.
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::route_dir/repaired.spef
-foreach corner $timing_corners {
-    read_spef -corner $corner $::route_dir/repaired.spef
-}
+extract_layout $::route_dir/repaired.spef $timing_corners
 set floors [partition_input_arrival_floors $partition_input_margin]
 trim_delay_cells $hold_cells $final_hold_margin $trim_guard $timing_corners $::route_dir/delay_trim.txt $floors
 route_delay_cell_changes $final_hold_margin $hold_buffer_percent $timing_corners $signal_layers delay_trim

@@ -22,12 +22,8 @@ set_propagated_clock [all_clocks]
 # -----------------------------------------------------------------------------
 # Parasitics and timing view
 # -----------------------------------------------------------------------------
-# Extraction alone leaves the timer without parasitics, so the SPEF is read
-# back before the timing model is written
 set_supply_layer_rc
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $views_dir/$view_name.spef
-read_spef $views_dir/$view_name.spef
+extract_layout $views_dir/$view_name.spef $corner
 write_timing_model -library_name $view_name $views_dir/$view_name.lib
 
 # -----------------------------------------------------------------------------

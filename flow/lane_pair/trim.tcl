@@ -19,11 +19,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::route_dir/routed.spef
-foreach corner $repair_corners {
-    read_spef -corner $corner $::route_dir/routed.spef
-}
+extract_layout $::route_dir/routed.spef $repair_corners
 set before [llength [get_cells -filter "ref_name =~ HB*"]]
 repair_hold $final_hold_margin $hold_buffer_percent
 set added [expr {[llength [get_cells -filter "ref_name =~ HB*"]] - $before}]
@@ -49,11 +45,7 @@ if {$added > 0} {
 # One goes, or takes a smaller size, where its paths keep the hold margin
 # at both corners without it. The changes are routed as an ECO and the
 # extraction is read back by corner.
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::route_dir/repaired.spef
-foreach corner $repair_corners {
-    read_spef -corner $corner $::route_dir/repaired.spef
-}
+extract_layout $::route_dir/repaired.spef $repair_corners
 trim_delay_cells $hold_cells $final_hold_margin $trim_guard $repair_corners $::route_dir/delay_trim.txt
 route_delay_cell_changes $final_hold_margin $hold_buffer_percent $repair_corners $signal_layers delay_trim
 

@@ -15,11 +15,7 @@ set_propagated_clock [all_clocks]
 # -----------------------------------------------------------------------------
 # Parasitics and timing view
 # -----------------------------------------------------------------------------
-# Extraction alone leaves the timer without parasitics, so the SPEF is read
-# back before the timing model is written
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $views_dir/${::level}_$corner.spef
-read_spef $views_dir/${::level}_$corner.spef
+extract_layout $views_dir/${::level}_$corner.spef $corner
 write_timing_model -library_name ${::level}_$corner $views_dir/${::level}_$corner.lib
 
 # Insertion delay with the driving cell on clk

@@ -43,11 +43,7 @@ puts "route: $violations violations after fill"
 # -----------------------------------------------------------------------------
 # One extraction serves both corners, since the kit has one set of rules. It
 # is read back by corner, so that each corner's timing is annotated alike.
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::route_dir/final.spef
-foreach corner $repair_corners {
-    read_spef -corner $corner $::route_dir/final.spef
-}
+extract_layout $::route_dir/final.spef $repair_corners
 report_clock_tree final $repair_corners
 report_corner_timing final $repair_corners
 report_design_area
