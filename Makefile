@@ -16,6 +16,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/clock_checks.mk
+include scripts/extraction.mk
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -60,7 +61,7 @@ SIGNOFF_STEPS   := handoff route-impairment_engine \
                    signoff-lane_pair signoff-statistics signoff-impairment_engine \
                    scan-shift-lane_pair+scan-shift-statistics+scan-shift-impairment_engine \
                    reset-x+reset-x-netlist+flat-timing+clock-report+top-view-check \
-                   slvt-share+utilization+channel-widths+ir-split
+                   slvt-share+utilization+channel-widths+ir-split+spare-cells extraction-compare
 
 # SIGNOFF_RELEASE=1 runs each level against the release bars, with nothing
 # left open
@@ -106,6 +107,8 @@ help:
 	@echo "clock-power            clock network power of every level on the sign-off's workload activity"
 	@echo "handoff                hand-off views of both partitions and of the top"
 	@echo "flat-timing            flat timing of the routed block, with every partition instance held to its budgets"
+	@echo "spare-cells            spare cells of every level, their reach, area and leakage"
+	@echo "extraction-compare     the top's extraction against sign-off's, net by net and at every clock sink"
 	@echo "top-view-check         the top's timing views against flat timing at every port"
 	@echo "Tools and their own targets: tools/README.rst; layout stages: flow/flow.mk"
 

@@ -720,10 +720,16 @@ clock-to-output, which leaves about 700 ps for the wire to the register.
 Every level repairs hold on its global routes only where the estimates
 show a miss of more than 4 ps (the top: to a margin of 4 ps there), and
 then to a margin of 4 ps on its extracted routes after detailed routing,
-with the delay cells routed as an ECO. The margin covers the difference
-between the flow's extraction and sign-off's: on the layouts of run C7
-sign-off read the lane pair's hold 2.2 ps and statistics' 1.1 ps below the
-flow's final figure, and the top's 1.4 ps above it. The tree is built
+with the delay cells routed as an ECO. Up to release 1.2 the margin
+covered the difference between the router's own extraction and sign-off's:
+on the layouts of run C7 sign-off read the lane pair's hold 2.2 ps and
+statistics' 1.1 ps below the flow's final figure, and the top's 1.4 ps
+above it. From release 1.3 every routed layout is extracted by OpenROAD's
+extractor from its DEF, with the kit's cut resistances, as sign-off
+extracts it, because the router's extraction read up to 15% less
+capacitance on the top's M7 clock trunks and put the clk tree 5.8 ps early
+(run X1). The margin then covers flat timing, where hold inside a block
+reads a few ps worse than alone. The tree is built
 without hold repair, because placement estimates put delay cells on paths
 that hold once routed. The router's repair also pads ends that meet hold
 by a little at any margin of 0 or more, so the margin is added to the hold
@@ -852,3 +858,192 @@ The die is 218.592 um wide and 438.480 um tall, 2.01 times as tall as it is
 wide. Its outline is fixed with the RTL. The partitions' placed utilization
 is checked against the starting figures by ``make utilization`` and the
 channels by ``make channel-widths``.
+
+14. Spare cells and changes in metal
+====================================
+
+Every level carries spare cells from release 1.3 on, so that a change found
+after tape-out can be made in the metal and via layers alone. A spare cell
+is a placed cell with its inputs tied low and its output open. A change
+connects spares into the logic and routes only the nets whose pins change.
+
+14.1 Changes planned for
+------------------------
+
+The spares are sized for the changes that a block of this kind typically
+gets after tape-out. The following table lists them with the cells that
+each needs.
+
+=================================== ==================================================
+Change                              Cells needed
+=================================== ==================================================
+a fix of about a dozen gates        12 two- to four-input gates, AOI, OAI, an inverter
+anywhere in the logic               or two, within about 30 um of the logic
+a reduction of 128 register bits    32 four-input gates of one kind, then 8, 2 and 1
+beside a register interface         (43 in all)
+a 32-bit compare beside a register  32 XNOR2 or XOR2, then 8 NAND4 or NOR4, 2, 1
+interface
+a stage of a few flops              2 to 4 flops on the level's clock
+hold or drive repair on a changed   a delay cell or a buffer or inverter of two sizes
+net
+=================================== ==================================================
+
+Every flop of the design gives QN alone (DFFHQN and SDFH), so a zero detect
+over register bits starts with NAND4 and an all-ones detect with NOR4. The
+kit has no two-input multiplexer, so AO22 with an inverter stands for one.
+
+14.2 Groups
+-----------
+
+Spares are placed in groups of two mixes, listed in the following table.
+All are RVT, the threshold of most of the logic and the lowest leakage. The
+four-input NAND and NOR are the kit's xp75 cells, the only four-input ones
+that it has. The general group holds a dozen-gate fix, a stage of two flops
+and the cells for hold and drive repair. The wide group holds a quarter of
+a 128-bit reduction at either polarity, or of a 32-bit compare.
+
+=================== ============ ======= ====
+Type                Drive        General Wide
+=================== ============ ======= ====
+NAND2x1             x1           2       2
+NOR2x1              x1           2       2
+NAND3x1             x1           1
+NOR3x1              x1           1
+NAND4xp75           xp75         1       6
+NOR4xp75            xp75         1       4
+AOI21x1             x1           1
+OAI21x1             x1           1
+AOI22x1             x1           1       1
+OAI22x1             x1           1       1
+XOR2x1              x1           1       2
+XNOR2x1             x1           1       4
+AO22x1 (mux)        x1           1
+INVx1               x1           2       2
+INVx3               x3           1
+BUFx2               x2           1
+BUFx4               x4           1
+HB1xp67             delay        1
+HB4xp67             delay        1
+DFFHQNx1            x1           2
+TIELOx1             tie          4       5
+cells                            28      28
+=================== ============ ======= ====
+
+14.3 Placement
+--------------
+
+General groups stand on a grid over the core. A grid point that falls on a
+macro or a partition moves to the nearest free row within half the pitch,
+and is dropped if there is none. Wide groups, and at the top two more
+general groups whose flops take ``axi_clk``, are spread over the registers
+of the regions where changes are expected, found by name after global
+placement: the box of the region's registers without their outer tenth.
+The following table gives the grid and the regions of each level.
+
+============= ===== ================================================= ======
+Level         Pitch Regions (groups)                                  Groups
+              (um)
+============= ===== ================================================= ======
+lane pair     30    flow-state update of port A (2 wide) and port B   17
+                    (2 wide), table-write landing (1 wide)
+statistics    50    counter update (4 wide), counter readout (1 wide) 13
+top           55    AXI slave (8 wide, 2 general on ``axi_clk``),     35
+                    table-write fan-out (4 wide), bus bands north
+                    and south (2 general each)
+============= ===== ================================================= ======
+
+The groups go in after the last repair of the placement stage, at their
+points, and the detailed placement of that stage legalizes them with the
+rest. The following table gives the distance from each logic cell to the
+nearest spare of a type (Manhattan, between cell centres) on the layouts of
+run K4, as ``make spare-cells`` reports it.
+
+============= ======================= ======================= =======================
+Level         NAND2x1 mean / max (um) NAND4xp75 mean / max    HB1xp67 mean / max
+============= ======================= ======================= =======================
+lane pair     13.6 / 35.6             13.4 / 32.4             16.7 / 38.6
+statistics    14.2 / 52.9             14.7 / 53.4             17.8 / 58.3
+top           17.7 / 55.6             18.3 / 57.0             24.8 / 63.5
+============= ======================= ======================= =======================
+
+A change inside a lane pair is made once on its layout, and all four
+instances carry it. The top's layout is then unchanged but for its GDS.
+
+14.4 Ties, exclusions and clocks
+--------------------------------
+
+Each group has its own tie cells (TIELOx1) beside it, each driving at most
+14 spare inputs, about 15 fF with the group's short wires against the
+cell's limit of 46 fF. Outputs stay open. Spare cells and their tie nets
+are held dont_touch, so that no repair, resizing or removal of buffers
+takes them, and the delay cell trim, the delay cell classification and
+hold repair leave out every cell whose name begins with ``spare_``. Spare
+flops are not held so, because a held flop stops the tree builder. Their D
+input is tied low and their clock pin joins the level's clock net before
+the tree is built, so that the tree builder takes them as sinks and a flop
+used later is already on a balanced branch. At the top the flops of the
+AXI region take ``axi_clk`` and all others ``clk``. Spare flops are plain
+DFFHQN and stay out of the scan chains, which are stitched before the
+spares are placed; the floorplan and scan shift checks accept plain flops
+named ``spare_*``. A spare flop put to use is therefore not scanned.
+
+14.5 Cost
+---------
+
+The following table gives the cost of the spares on the layouts of run K4.
+Leakage is the mean over the states that Liberty lists, at the typical
+corner of the power check and at the slow corner.
+
+================================ ========== ========== ========
+Item                             Lane pair  Statistics Top
+================================ ========== ========== ========
+spare cells                      481        369        992
+share of the level's cells       2.3%       3.1%       3.8%
+spare cell area (um^2)           60.3       46.9       125.3
+leakage, TT / SS (nW)            27 / 365   21 / 279   56 / 752
+================================ ========== ========== ========
+
+The block holds 3,285 spare cells (four lane pairs). They take no
+starting utilization, which is counted from the synthesized cells, and
+add 1.0 point to the lane pair's final utilization and 0.5 to statistics'.
+The spare flops add 24 sinks to each lane pair's tree, 16 to statistics'
+and 46 to the top's. Routing congestion, IR drop and the clock trees of
+the release 1.3 layouts are given in the release record beside those of
+release 1.2.
+
+14.6 A change in metal
+----------------------
+
+A change is made on the routed database of the release it changes, and
+the frozen release's RTL and scripts stay as they are. The steps are:
+
+1. The change is written in the RTL as a patch in ``eco/NAME/``, with the
+   testbench's change as a patch on a copy of the locked bench.
+2. The patched RTL is synthesized as the level's own synthesis does it.
+   The registers whose next state differs are found by simulation and
+   proved by an SMT solver against the routed netlist, and every other
+   register is proved unchanged. The logic of the new netlist in their
+   fan-in that has no proved equal in the routed netlist is the patch. A
+   rewired register input keeps any delay cells in front of it.
+3. The patch is mapped onto the spare logic types alone, and the routed
+   netlist with the mapped patch is proved equal to the new netlist.
+4. Each patch cell takes a free spare of its type, scarcest type first,
+   the nearest to a target point that relaxation over the patch's own
+   nets gives from the pins that it joins. If a type runs short the step
+   stops and lists the missing cells by type.
+5. The spares are connected, and only the nets whose pins change lose
+   their wires and are routed again, globally and then in detail. No cell
+   is added, removed or moved, so no diode can be added and an antenna
+   violation stops the change.
+6. The layout is extracted as sign-off extracts it, the changed register
+   inputs are timed before and after at both corners, and the final DEF,
+   netlist, parasitics and GDS are written. A hold miss on a changed path
+   is repaired by a spare delay cell in the same way.
+7. The change has its own sign-off configuration with the same limits. Its
+   frozen check holds the base release's cells, fill, placement, pins and
+   outline, and its equivalence check compares the layout with the
+   synthesis of the patched RTL. It runs in a copy of the project with the
+   patches applied.
+
+``make eco`` runs steps 2 to 6 and builds the patched copy, and
+``make signoff`` runs it after the base release is built.

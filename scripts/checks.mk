@@ -27,3 +27,22 @@ own-checks:
 	@failed=0; $(foreach check,$(OWN_CHECKS),( $(own_check_$(check)) ) || failed=1;) exit $$failed
 
 .PHONY: own-checks $(OWN_CHECKS)
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Spare cells of every level by type, their distance from the logic and
+# their area and leakage, from the final DEFs
+SPARE_LEAKAGE_CORNERS := TT SS
+spare_liberty = $(foreach group,INVBUF SIMPLE AO OA SEQ,\
+                    $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_RVT_$(1)_nldm_2*.lib*))))
+
+spare-cells:
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@python3 scripts/spare_cells.py --build $(OWN_CHECKS_BUILD) \
+	    --lefs "$(strip $(OWN_CHECKS_LEFS) $(foreach block,lane_pair statistics,$(OWN_CHECKS_BUILD)/$(block)/views/$(block).lef))" \
+	    $(foreach corner,$(SPARE_LEAKAGE_CORNERS),--leakage "$(corner)=$(strip $(call spare_liberty,$(corner)))") \
+	    lane_pair statistics impairment_engine > $(OWN_CHECKS_DIR)/spare_cells.txt; \
+	status=$$?; cat $(OWN_CHECKS_DIR)/spare_cells.txt; exit $$status
+
+.PHONY: spare-cells

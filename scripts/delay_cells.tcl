@@ -61,6 +61,9 @@ proc classify_delay_cells {out_file level instances owners} {
     puts $file [join {owner cell master slack_ps delay_ps without_ps path_cells path_without_ps start end start_point end_point} \t]
     set cells {}
     foreach cell [get_cells -hierarchical -filter "ref_name =~ HB*"] {
+        if {[string match spare_* [lindex [split [get_full_name $cell] /] end]]} {
+            continue
+        }
         if {[delay_cell_owner [get_full_name $cell] $instances] in $owners} {
             lappend cells $cell
         }

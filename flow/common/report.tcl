@@ -36,6 +36,11 @@ proc check_stage {band_depth} {
         if {![regexp {^\s+(\S+)$} $line -> name]} {
             continue
         }
+
+        # Spare flops hold a tied input, which no path reaches
+        if {[string match $::spare_prefix* $name]} {
+            continue
+        }
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
             set pin [get_ports -quiet $name]

@@ -72,6 +72,26 @@ set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx* DFFLQ* DHL* D
 set port_buffer_cell   BUFx3_ASAP7_75t_L
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# General groups on a 55 um grid, moved into the strip and the channels,
+# and groups spread over the AXI slave (wide groups, and general groups whose
+# flops take axi_clk), the table-write fan-out and the bus bands along the
+# north and south edges
+set spare_pitch        55.0
+set spare_regions      {
+    {axi     wide    8 u_axi_lite_slave.* axi_clk}
+    {axiclk  general 2 u_axi_lite_slave.* axi_clk}
+    {fanout  wide    4 lane_tw_* clk}
+    {north   general 2 ports:bus_in* clk}
+    {south   general 2 ports:bus_out* clk}
+}
+set spare_radius       10.0
+set spare_margin       1.5
+set spare_tie_loads    14
+set spare_clock        clk
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 # The partitions' cells: SLVT buffers from x8 to x24 and x4 SLVT clock

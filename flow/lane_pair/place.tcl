@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common/macros.tcl
 source $::env(FLOW_DIR)/common/grid.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/lane_pair/settings.tcl
 
 open_stage 4_grid slow
@@ -40,6 +41,11 @@ report_placement_timing global
 # keep-out, tap and grid checks
 estimate_parasitics -placement
 repair_design
+
+# Spare cell groups go in after the last repair, so that every grid point
+# takes its cells where the logic already lies
+write_record spares.txt [insert_spare_cells $::spare_mixes $spare_pitch $spare_regions $spare_radius $spare_margin \
+    $spare_tie_loads $spare_clock]
 connect_supplies
 detailed_placement
 report_placement_timing place

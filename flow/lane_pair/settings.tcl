@@ -68,6 +68,22 @@ set scan_groups        {}
 set synchronisers      {}
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# General groups on a 30 um grid, and wide groups over each port's
+# flow-state update and the table-write landing registers
+set spare_pitch        30.0
+set spare_regions      {
+    {statea wide 2 g_port??0??.u_port_pipeline.u_flow_state_unit.* clk}
+    {stateb wide 2 g_port??1??.u_port_pipeline.u_flow_state_unit.* clk}
+    {table   wide 1 command_* clk}
+}
+set spare_radius       10.0
+set spare_margin       1.5
+set spare_tie_loads    14
+set spare_clock        clk
+
+# -----------------------------------------------------------------------------
 # Port buffers
 # -----------------------------------------------------------------------------
 # Outputs drive a channel and the next level's input buffer, or the top's

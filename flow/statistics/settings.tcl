@@ -57,6 +57,21 @@ set scan_groups        {}
 set synchronisers      {}
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# General groups on a 50 um grid, and wide groups over the counter update
+# and the readout registers
+set spare_pitch        50.0
+set spare_regions      {
+    {update  wide 4 g_bank*.u_counter_bank.write_* clk}
+    {readout wide 1 cnt_rsp_* clk}
+}
+set spare_radius       10.0
+set spare_margin       1.5
+set spare_tie_loads    14
+set spare_clock        clk
+
+# -----------------------------------------------------------------------------
 # Port buffers
 # -----------------------------------------------------------------------------
 set port_buffer            BUFx2_ASAP7_75t_R
