@@ -414,3 +414,132 @@ the arguments against both early branches, the expected insertion delay
 of the lane pair and statistics, the reset sequence and the ``core_rst``
 windows, the scan chains' single domain, the flow-state loop budget and
 the trim's 4 and 2 ps.
+
+6. Review of the spare cells and changes in metal
+=================================================
+
+The spare cells of release 1.3 and the procedure of a change in metal (the
+plan, section 14) were read by a reader who had no part in them, with the
+requirements and the plan alone, after the first layouts with spares (run
+K4) and before the base of release 1.3 was laid out and before the change
+of release 1.3.1 was made. The reader worked each case through with its
+numbers. The findings are listed in the following table, and each fix was
+made in the plan and, where it says so, in the flow before run K6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - DR-31
+     - high
+     - The wide group (6 NAND4, 4 NOR4, 6 XOR-type) held less than a
+       quarter of a 128-bit reduction (8 first-level gates) or of a
+       32-bit compare (8), and an all-ones reduction (34 NOR4) could not
+       be built in the lane pair (32) or statistics (28). The plan's table
+       gave 28 cells where the mix held 29.
+     - The wide group holds 8 NAND4, 8 NOR4, 8 XNOR2 and 4 XOR2 (46 cells
+       with its ties): 52 NOR4 in the lane pair, 48 in statistics and 50
+       in the AXI region. The mapping is barred from a type that runs
+       short or lies too far and is mapped again (section 14.6, step 4).
+     - ``make spare-cells`` on run K6; run M1, which barred AOI21 and
+       OAI21 and mapped again.
+   * - DR-32
+     - high
+     - Only hold at the changed register inputs was timed. A spare input
+       on a loop register's net adds about 3 fF, 21 ps through an x1
+       driver, the loop's least slack, and a 150 um net on an xp75 driver
+       costs 150 to 200 ps.
+     - Step 6 times every end of the design for setup and hold at both
+       corners and holds slew, load and fanout to their limits, and stops
+       with the figure. Changes that a loop's slack cannot take, datapath
+       widths and repeaters are stated as limits (section 14.7).
+     - Run M1: every end met, worst setup +37.3 ps and hold +3.0 ps
+       after the change, no limit broken, longest new net 81.1 um.
+   * - DR-33
+     - medium
+     - The plan sized a fix for spares within 30 um, and its own figures
+       gave 35.6, 52.9 and 55.6 um at the farthest, with general-only
+       types one a group.
+     - The aim is stated as one grid pitch, the distances are given as
+       measured, and the assignment stops a spare over 120 um from its
+       target. No groups were added in statistics, since one column on a
+       50 um pitch leaves 55 um at most.
+     - ``make spare-cells`` on run K6.
+   * - DR-34
+     - medium
+     - A change inside a lane pair that rewires a driver of ``evt_*`` or
+       ``bus_out`` could lose the delay cells in front of the pin, whose
+       windows meet with a margin of 0, and the top was not signed off
+       again.
+     - Partition and clock gate inputs are sinks as register inputs are,
+       and keep the delay cells in front of them. The plan states that the
+       top is signed off again, with flat timing and DRC and LVS of the
+       merged GDS, after a change in a lane pair.
+     - Plan section 14.3; the patch finder's rewire rule
+       (``scripts/eco_patch.py``). No lane pair change was made.
+   * - DR-35
+     - medium
+     - Delay cells were one HB1 and one HB4 a general group, none in the
+       wide groups, so the table-write fan-out had none, and a rewired
+       33-bit memory write needing 33 delay cells found 24 in a lane pair.
+     - The wide group holds an HB1 and an HB4 too. A rewired memory input
+       keeps its padding as any sink does. Buffers and inverter pairs as
+       a fallback are not automated.
+     - ``make spare-cells`` on run K6 (HB1xp67: 17 in the lane pair).
+   * - DR-36
+     - medium
+     - A spare flop put to use was a plain DFFHQN, unscanned, with no
+       reset, and put X into its cone in every capture.
+     - Spare flops are SDFHx1 with D, SI and SE tied low, so a used flop
+       is stitched into its chain by three changes of net. Each used flop
+       that needs a reset value takes a gate of its group.
+     - The floorplan check and the scan shift simulation of run K6 and of
+       the release runs.
+   * - DR-37
+     - medium
+     - Any antenna violation stops a change, and no limit on an ECO net's
+       length is stated.
+     - None in the flow: no cell, and so no diode, may be added. The
+       limit is stated (section 14.7). The antenna check runs after the
+       change's routing.
+     - Run M1: 0 antenna violations with a longest new net of 81.1 um.
+   * - DR-38
+     - low
+     - The bus bands' groups held flops that no bus bit may use, and
+       logic that no bus bit needs.
+     - The band group holds only delay cells and buffers, spread along
+       the bus pins.
+     - Run K6.
+   * - DR-39
+     - low
+     - "Without their outer tenth" was ambiguous, and a box by register
+       name can sit far from a region split across the column.
+     - The plan states a tenth cut on each of the four sides. Statistics'
+       readout group covers the readout registers, which lie together.
+     - ``runs`` record of the spares (group positions).
+   * - DR-40
+     - low
+     - The utilization added was given as 1.0 and 0.5 points, where the
+       area gives 0.47 and 0.19, and the spare flops' clock power was not
+       counted.
+     - The figures are corrected for the final mix (0.59 and 0.25 points)
+       and the clock pins' power is stated against the leakage.
+     - Plan section 14.5; the clock power of the release record.
+   * - DR-41
+     - low
+     - Spares and tie nets are held dont_touch, which bars the changes of
+       connection that step 5 makes.
+     - Step 5 lifts the hold on the cells that it uses and on their tie
+       nets for the change alone, and sets it again.
+     - Run M1.
+   * - DR-42
+     - low
+     - Some changes cannot be made in metal at all (a new signal between
+       levels, a change that differs between lane pair instances).
+     - None: stated as limits (section 14.7).
+     - None.

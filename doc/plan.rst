@@ -878,13 +878,14 @@ each needs.
 Change                              Cells needed
 =================================== ==================================================
 a fix of about a dozen gates        12 two- to four-input gates, AOI, OAI, an inverter
-anywhere in the logic               or two, within about 30 um of the logic
-a reduction of 128 register bits    32 four-input gates of one kind, then 8, 2 and 1
-beside a register interface         (43 in all)
-a 32-bit compare beside a register  32 XNOR2 or XOR2, then 8 NAND4 or NOR4, 2, 1
+anywhere in the logic               or two, within one grid pitch of the logic
+a reduction of 128 register bits    34 four-input gates of one kind and 8 of the
+beside a register interface         other (32, 8, 2, then a two-input gate)
+a 32-bit compare beside a register  32 XNOR2 or XOR2, then 8 four-input gates, 2, 1
 interface
-a stage of a few flops              2 to 4 flops on the level's clock
-hold or drive repair on a changed   a delay cell or a buffer or inverter of two sizes
+a stage of a few flops              2 to 4 flops on the level's clock, and a gate
+                                    each for its reset
+hold or drive repair on a changed   a delay cell, or a buffer or inverter of two sizes
 net
 =================================== ==================================================
 
@@ -895,39 +896,41 @@ kit has no two-input multiplexer, so AO22 with an inverter stands for one.
 14.2 Groups
 -----------
 
-Spares are placed in groups of two mixes, listed in the following table.
+Spares are placed in groups of three mixes, listed in the following table.
 All are RVT, the threshold of most of the logic and the lowest leakage. The
 four-input NAND and NOR are the kit's xp75 cells, the only four-input ones
 that it has. The general group holds a dozen-gate fix, a stage of two flops
 and the cells for hold and drive repair. The wide group holds a quarter of
-a 128-bit reduction at either polarity, or of a 32-bit compare.
+a 128-bit reduction at either polarity and a quarter of a 32-bit compare.
+The band group holds only delay cells and buffers, for the top's bus bands,
+where no logic and no flop may stand.
 
-=================== ============ ======= ====
-Type                Drive        General Wide
-=================== ============ ======= ====
+=================== ============ ======= ==== ====
+Type                Drive        General Wide Band
+=================== ============ ======= ==== ====
 NAND2x1             x1           2       2
 NOR2x1              x1           2       2
 NAND3x1             x1           1
 NOR3x1              x1           1
-NAND4xp75           xp75         1       6
-NOR4xp75            xp75         1       4
+NAND4xp75           xp75         1       8
+NOR4xp75            xp75         1       8
 AOI21x1             x1           1
 OAI21x1             x1           1
 AOI22x1             x1           1       1
 OAI22x1             x1           1       1
-XOR2x1              x1           1       2
-XNOR2x1             x1           1       4
+XOR2x1              x1           1       4
+XNOR2x1             x1           1       8
 AO22x1 (mux)        x1           1
 INVx1               x1           2       2
 INVx3               x3           1
-BUFx2               x2           1
-BUFx4               x4           1
-HB1xp67             delay        1
-HB4xp67             delay        1
-DFFHQNx1            x1           2
-TIELOx1             tie          4       5
-cells                            28      28
-=================== ============ ======= ====
+BUFx2               x2           1            2
+BUFx4               x4           1            2
+HB1xp67             delay        1       1    2
+HB4xp67             delay        1       1    2
+SDFHx1              scan flop    2
+TIELOx1             tie          5       8    1
+cells                            29      46   9
+=================== ============ ======= ==== ====
 
 14.3 Placement
 --------------
@@ -937,8 +940,11 @@ macro or a partition moves to the nearest free row within half the pitch,
 and is dropped if there is none. Wide groups, and at the top two more
 general groups whose flops take ``axi_clk``, are spread over the registers
 of the regions where changes are expected, found by name after global
-placement: the box of the region's registers without their outer tenth.
-The following table gives the grid and the regions of each level.
+placement. A region's box is that of its registers with the outer tenth of
+them cut on each of the four sides, so that a few far registers do not
+stretch it. The top's band groups are spread along the bus pins of the
+north and south edges. The following table gives the grid and the regions
+of each level.
 
 ============= ===== ================================================= ======
 Level         Pitch Regions (groups)                                  Groups
@@ -947,69 +953,87 @@ Level         Pitch Regions (groups)                                  Groups
 lane pair     30    flow-state update of port A (2 wide) and port B   17
                     (2 wide), table-write landing (1 wide)
 statistics    50    counter update (4 wide), counter readout (1 wide) 13
-top           55    AXI slave (8 wide, 2 general on ``axi_clk``),     35
-                    table-write fan-out (4 wide), bus bands north
-                    and south (2 general each)
+top           55    AXI slave (6 wide, 2 general on ``axi_clk``),     32
+                    table-write fan-out (3 wide), bus bands north
+                    and south (2 band each)
 ============= ===== ================================================= ======
 
 The groups go in after the last repair of the placement stage, at their
 points, and the detailed placement of that stage legalizes them with the
 rest. The following table gives the distance from each logic cell to the
 nearest spare of a type (Manhattan, between cell centres) on the layouts of
-run K4, as ``make spare-cells`` reports it.
+run K6, as ``make spare-cells`` reports it.
 
 ============= ======================= ======================= =======================
 Level         NAND2x1 mean / max (um) NAND4xp75 mean / max    HB1xp67 mean / max
 ============= ======================= ======================= =======================
-lane pair     13.6 / 35.6             13.4 / 32.4             16.7 / 38.6
-statistics    14.2 / 52.9             14.7 / 53.4             17.8 / 58.3
-top           17.7 / 55.6             18.3 / 57.0             24.8 / 63.5
+lane pair     13.6 / 35.8             13.2 / 33.4             13.7 / 38.1
+statistics    14.7 / 54.6             14.9 / 55.8             14.7 / 56.1
+top           28.9 / 98.8             29.6 / 99.1             20.5 / 58.0
 ============= ======================= ======================= =======================
 
+At the top the farthest cells are the bus bands' port buffers and delay
+cells, which carry no logic and are served by the band groups. In
+statistics one column of general groups on a 50 um pitch leaves the
+farthest logic 55 um from a spare, so a fix there costs up to two such
+wires.
+
 A change inside a lane pair is made once on its layout, and all four
-instances carry it. The top's layout is then unchanged but for its GDS.
+instances carry it. The top's layout is then unchanged, but the top is
+signed off again with the lane pair's new views, with flat timing, and
+with DRC and LVS on the merged GDS, because the four instances meet
+different neighbours at their pins.
 
 14.4 Ties, exclusions and clocks
 --------------------------------
 
 Each group has its own tie cells (TIELOx1) beside it, each driving at most
 14 spare inputs, about 15 fF with the group's short wires against the
-cell's limit of 46 fF. Outputs stay open. Spare cells and their tie nets
-are held dont_touch, so that no repair, resizing or removal of buffers
-takes them, and the delay cell trim, the delay cell classification and
-hold repair leave out every cell whose name begins with ``spare_``. Spare
-flops are not held so, because a held flop stops the tree builder. Their D
-input is tied low and their clock pin joins the level's clock net before
-the tree is built, so that the tree builder takes them as sinks and a flop
-used later is already on a balanced branch. At the top the flops of the
-AXI region take ``axi_clk`` and all others ``clk``. Spare flops are plain
-DFFHQN and stay out of the scan chains, which are stitched before the
-spares are placed; the floorplan and scan shift checks accept plain flops
-named ``spare_*``. A spare flop put to use is therefore not scanned.
+cell's limit of 46 fF. A tie net that spares leave keeps its other loads,
+and an unloaded tie cell stays as it is. Outputs stay open. Spare cells and
+their tie nets are held dont_touch, so that no repair, resizing or removal
+of buffers takes them, and the delay cell trim, the delay cell
+classification and hold repair leave out every cell whose name begins with
+``spare_``. The groups hold no TIEHI, and a patch whose mapping ties a pin
+to a constant stops the assignment (section 14.7).
+
+Spare flops are SDFHx1 with D, SI and SE tied low. They are not held
+dont_touch, because a held flop stops the tree builder. Their clock pin
+joins the level's clock net before the tree is built, so that the tree
+builder takes them as sinks and a flop put to use is already on a balanced
+branch. At the top the flops of the AXI region take ``axi_clk`` and all
+others ``clk``. They stay out of the scan chains, which are stitched before
+the spares are placed, and the floorplan and scan shift checks accept
+spare flops outside the chains. A flop put to use is stitched into its
+level's chain by three changes of net (SI, SE to ``scan_en``, and the next
+element's SI), and the scan shift simulation then takes the new order from
+the netlist. Because every other flop is reset by logic, each used flop
+that needs a reset value takes one more gate of the group.
 
 14.5 Cost
 ---------
 
-The following table gives the cost of the spares on the layouts of run K4.
-Leakage is the mean over the states that Liberty lists, at the typical
-corner of the power check and at the slow corner.
+The following table gives the cost of the spares on the layouts of run
+K6. Leakage is the mean over the states that Liberty lists, at the
+typical corner of the power check and at the slow corner.
 
-================================ ========== ========== ========
-Item                             Lane pair  Statistics Top
-================================ ========== ========== ========
-spare cells                      481        369        992
-share of the level's cells       2.3%       3.1%       3.8%
-spare cell area (um^2)           60.3       46.9       125.3
-leakage, TT / SS (nW)            27 / 365   21 / 279   56 / 752
-================================ ========== ========== ========
+===================================== ========== ========== ========
+Item                                  Lane pair  Statistics Top
+===================================== ========== ========== ========
+spare cells                           578        462        1,001
+share of the level's cells            2.8%       3.8%       3.9%
+spare cell area (um^2)                75.4       61.3       129.3
+utilization of the core added         0.59 pt    0.25 pt    n/a
+leakage, TT / SS (nW)                 33 / 444   26 / 357   57 / 768
+spare flops on the clock tree         24         16         38
+===================================== ========== ========== ========
 
-The block holds 3,285 spare cells (four lane pairs). They take no
-starting utilization, which is counted from the synthesized cells, and
-add 1.0 point to the lane pair's final utilization and 0.5 to statistics'.
-The spare flops add 24 sinks to each lane pair's tree, 16 to statistics'
-and 46 to the top's. Routing congestion, IR drop and the clock trees of
-the release 1.3 layouts are given in the release record beside those of
-release 1.2.
+The block holds 3,775 spare cells (four lane pairs). They take no
+starting utilization, which is counted from the synthesized cells. Each
+spare flop's clock pin switches on every cycle, about 1 uW a flop, which is
+far above the spares' leakage. The clock network power, routing
+congestion, IR drop and the clock trees of the release 1.3 layouts are
+given in the release record beside those of release 1.2.
 
 14.6 A change in metal
 ----------------------
@@ -1020,30 +1044,54 @@ the frozen release's RTL and scripts stay as they are. The steps are:
 1. The change is written in the RTL as a patch in ``eco/NAME/``, with the
    testbench's change as a patch on a copy of the locked bench.
 2. The patched RTL is synthesized as the level's own synthesis does it.
-   The registers whose next state differs are found by simulation and
-   proved by an SMT solver against the routed netlist, and every other
-   register is proved unchanged. The logic of the new netlist in their
-   fan-in that has no proved equal in the routed netlist is the patch. A
-   rewired register input keeps any delay cells in front of it.
+   The register, clock gate and partition inputs whose function differs
+   are found by simulation and proved by an SMT solver against the routed
+   netlist, and every other one is proved unchanged. The logic of the new
+   netlist in their fan-in that has no proved equal in the routed netlist
+   is the patch. A rewired input keeps the delay cells in front of it.
 3. The patch is mapped onto the spare logic types alone, and the routed
    netlist with the mapped patch is proved equal to the new netlist.
 4. Each patch cell takes a free spare of its type, scarcest type first,
    the nearest to a target point that relaxation over the patch's own
-   nets gives from the pins that it joins. If a type runs short the step
+   nets gives from the pins that it joins. A type that runs short, or
+   whose spare lies over 120 um from its target, is barred and the patch
+   is mapped and proved again, three rounds at most, and then the step
    stops and lists the missing cells by type.
-5. The spares are connected, and only the nets whose pins change lose
-   their wires and are routed again, globally and then in detail. No cell
-   is added, removed or moved, so no diode can be added and an antenna
-   violation stops the change.
-6. The layout is extracted as sign-off extracts it, the changed register
-   inputs are timed before and after at both corners, and the final DEF,
-   netlist, parasitics and GDS are written. A hold miss on a changed path
-   is repaired by a spare delay cell in the same way.
+5. The spares are connected, their dont_touch lifted for the change alone,
+   and only the nets whose pins change lose their wires and are routed
+   again, globally and then in detail. No cell is added, removed or moved,
+   so no diode can be added, and a routing or antenna violation stops the
+   change.
+6. The layout is extracted as sign-off extracts it. The changed inputs are
+   timed before and after at both corners, every end of the design is
+   timed for setup and hold, since a spare input on a net slows the other
+   paths of its driver, and slew, load and fanout are held to their
+   limits. A miss stops the change with its figure. The final DEF,
+   netlist, parasitics and GDS are written.
 7. The change has its own sign-off configuration with the same limits. Its
    frozen check holds the base release's cells, fill, placement, pins and
    outline, and its equivalence check compares the layout with the
    synthesis of the patched RTL. It runs in a copy of the project with the
-   patches applied.
+   patches applied, beside the project.
 
 ``make eco`` runs steps 2 to 6 and builds the patched copy, and
 ``make signoff`` runs it after the base release is built.
+
+14.7 Limits of a change in metal
+--------------------------------
+
+Some changes cannot be made this way, and the following are stated so
+that a change is judged against them before it is written:
+
+* A change that lengthens the flow-state or counter update loop by more
+  than its setup slack (21 to 53 ps on the lane pair's write paths), since
+  one spare gate and its wires cost 30 to 90 ps at the slow corner.
+* A change across a full datapath width, such as a 33-bit select, which
+  needs more multiplexers than a level holds.
+* A new signal between levels, because the pins are frozen, and a change
+  that differs between lane pair instances.
+* A long net that needs a repeater, since the procedure does not insert
+  spare buffers as repeaters, and a net that breaks an antenna rule after
+  routing.
+* A patch whose mapping ties a pin to a constant, or that needs a cell
+  type that no spare group holds.

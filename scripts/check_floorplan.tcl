@@ -362,12 +362,18 @@ proc chain_loads {net} {
     return $found
 }
 
+# Spare flops stay out of the chains, tied and unread
 set scan_flops {}
 set plain_flops {}
 set gates {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match spare_* [$inst getName]]} {
+        if {[[$inst getMaster] isSequential]} {
+            incr spare_flops
+        }
+    } elseif {[string match SDFH* $master]} {
         dict set scan_flops $inst ""
     } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
         lappend plain_flops $inst
@@ -436,12 +442,8 @@ set unchained [llength [lmap {inst chain} $scan_flops {expr {$chain eq "" ? $ins
 if {$unchained > 0} {
     lappend faults "$unchained scan flops in no chain"
 }
-# Spare flops stay out of the chains, tied and unread
-set spare_flops 0
 foreach inst $plain_flops {
-    if {[string match spare_* [$inst getName]]} {
-        incr spare_flops
-    } elseif {[lsearch -exact $synchronisers [lindex [split [$inst getName] .] end-1]] < 0} {
+    if {[lsearch -exact $synchronisers [lindex [split [$inst getName] .] end-1]] < 0} {
         lappend faults "plain flop [$inst getName] outside a synchroniser"
     }
 }
@@ -454,7 +456,7 @@ foreach inst [concat [dict keys $scan_flops] $gates] {
 if {$enables > 0} {
     lappend faults "$enables scan or test enables not driven from scan_en"
 }
-set detail "lengths $lengths, [llength $gates] clock gates, [expr {[llength $plain_flops] - $spare_flops}] synchroniser flops, $spare_flops spare flops"
+set detail "lengths $lengths, [llength $gates] clock gates, [llength $plain_flops] synchroniser flops, $spare_flops spare flops"
 if {[llength $faults] > 0} {
     set detail "[join [lrange $faults 0 3] {; }]; $detail"
 }

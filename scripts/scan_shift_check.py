@@ -424,7 +424,8 @@ def main():
             for flop in flops:
                 on_chains.setdefault(flop, []).append(index)
         every = tracer.flops(arguments.top, SCAN_FLOP)
-        left_out = [flop for flop in every if flop not in on_chains]
+        left_out = [flop for flop in every if flop not in on_chains
+                    and not any(fnmatch.fnmatchcase(flop, pattern) for pattern in arguments.unscanned)]
         twice = [flop for flop, indices in on_chains.items() if len(indices) > 1]
         if left_out:
             raise TraceError(f"{len(left_out)} of {len(every)} scan flops are on no chain, such as {left_out[0]}")

@@ -2,20 +2,24 @@
 # spares.tcl : spare cell groups for metal-only changes
 # =============================================================================
 
-# Spare cells are named spare_GROUP_TYPE_N, their tie nets spare_GROUP_tie_N
+# Spare cells are named spare_GROUP_TYPE_N, their tie nets spare_GROUP_low_N
 # (::spare_prefix in design.tcl)
 set ::spare_suffix  _ASAP7_75t_R
 set ::spare_tie     TIELOx1_ASAP7_75t_R
 
 # Group mixes, by type and count. The general group carries a dozen-gate fix
-# with a stage of two flops, the wide group a quarter of a reduction or
-# compare of register bits. Every flop gives QN alone, so a zero detect
-# starts with NAND4 and an all-ones detect with NOR4.
+# with a stage of two scan flops, the wide group a quarter of a 128-bit
+# reduction at either polarity and of a 32-bit compare, and the band group
+# hold and drive repair where the top has no logic. Every flop gives QN
+# alone, so a zero detect starts with NAND4 and an all-ones detect with
+# NOR4.
 set ::spare_mixes {
     general {NAND2x1 2 NOR2x1 2 NAND3x1 1 NOR3x1 1 NAND4xp75 1 NOR4xp75 1 AOI21x1 1 OAI21x1 1
              AOI22x1 1 OAI22x1 1 XOR2x1 1 XNOR2x1 1 AO22x1 1 INVx1 2 INVx3 1 BUFx2 1 BUFx4 1
-             HB1xp67 1 HB4xp67 1 DFFHQNx1 2}
-    wide    {NAND4xp75 6 NOR4xp75 4 XNOR2x1 4 XOR2x1 2 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 INVx1 2}
+             HB1xp67 1 HB4xp67 1 SDFHx1 2}
+    wide    {NAND4xp75 8 NOR4xp75 8 XNOR2x1 8 XOR2x1 4 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1
+             INVx1 2 HB1xp67 1 HB4xp67 1}
+    band    {HB1xp67 2 HB4xp67 2 BUFx2 2 BUFx4 2}
 }
 set ::spare_tie_pin L
 
@@ -166,11 +170,11 @@ proc insert_spare_group {name mix point clock_net tie_loads} {
     set tie_master [[ord::get_db] findMaster $::spare_tie]
     set ties [expr {([llength $inputs] + $tie_loads - 1) / $tie_loads}]
     for {set tie 0} {$tie < $ties} {incr tie} {
-        set inst [odb::dbInst_create $block $tie_master $::spare_prefix${name}_tie_$tie]
+        set inst [odb::dbInst_create $block $tie_master $::spare_prefix${name}_[string tolower [regsub {_ASAP7.*$} $::spare_tie {}]]_$tie]
         $inst setLocation {*}$location
         $inst setPlacementStatus PLACED
         lappend cells $inst
-        set net [odb::dbNet_create $block $::spare_prefix${name}_tie_$tie]
+        set net [odb::dbNet_create $block $::spare_prefix${name}_low_$tie]
         [$inst findITerm $::spare_tie_pin] connect $net
         foreach iterm [lrange $inputs [expr {$tie * $tie_loads}] [expr {($tie + 1) * $tie_loads - 1}]] {
             $iterm connect $net
@@ -221,7 +225,7 @@ proc insert_spare_cells {mixes general_pitch regions region_radius margin tie_lo
         incr placed
     }
     foreach net [$block getNets] {
-        if {[string match $::spare_prefix*_tie_* [$net getName]]} {
+        if {[string match $::spare_prefix*_low_* [$net getName]]} {
             $net setDoNotTouch 1
         }
     }

@@ -77,14 +77,14 @@ set port_buffer_cell   BUFx3_ASAP7_75t_L
 # General groups on a 55 um grid, moved into the strip and the channels,
 # and groups spread over the AXI slave (wide groups, and general groups whose
 # flops take axi_clk), the table-write fan-out and the bus bands along the
-# north and south edges
+# north and south edges (delay cells and buffers alone)
 set spare_pitch        55.0
 set spare_regions      {
-    {axi     wide    8 u_axi_lite_slave.* axi_clk}
+    {axi     wide    6 u_axi_lite_slave.* axi_clk}
     {axiclk  general 2 u_axi_lite_slave.* axi_clk}
-    {fanout  wide    4 lane_tw_* clk}
-    {north   general 2 ports:bus_in* clk}
-    {south   general 2 ports:bus_out* clk}
+    {fanout  wide    3 lane_tw_* clk}
+    {north   band    2 ports:bus_in* clk}
+    {south   band    2 ports:bus_out* clk}
 }
 set spare_radius       10.0
 set spare_margin       1.5
