@@ -401,6 +401,25 @@ proc route_delay_cell_changes {margin buffer_percent corners signal_layers prefi
         set_propagated_clock [all_clocks]
     }
 
+    # Slew and load on the extracted routes. A delay cell of the hold repair
+    # drove a memory address pin of statistics 18 ps over the slew limit
+    # once routed (run K6), so a level with a violation gets the repair of
+    # slew and load, and its changes are routed as an ECO.
+    set over [limit_violations]
+    if {$over > 0} {
+        repair_design
+        detailed_placement
+        connect_supplies
+        check_placement
+        detailed_route -output_drc $::route_dir/${prefix}_limits_drc.rpt \
+            -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+        set violations [count_route_violations $::route_dir/${prefix}_limits_drc.rpt]
+        extract_layout $::route_dir/$prefix.spef $corners
+        read_constraints
+        set_propagated_clock [all_clocks]
+        puts "delay cells: $over pins over their slew or load limit repaired, [limit_violations] left"
+    }
+
     puts "delay cells: $added added by hold repair after routing the trim, $violations routing violations"
     if {$violations > 0} {
         error "delay cells: $violations routing violations after the trim"

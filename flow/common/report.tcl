@@ -135,6 +135,14 @@ proc global_route_with_record {name args} {
 }
 
 # Violations that the router's own check reports on the routed design
+# Pins over their slew or load limit
+proc limit_violations {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [utl::teeStringEnd]
+    return [regexp -all {VIOLATED} $report]
+}
+
 proc count_route_violations {report} {
     set count 0
     set file [open $report]

@@ -48,6 +48,7 @@ report_clock_tree final $repair_corners
 report_corner_timing final $repair_corners
 report_design_area
 
-if {$violations > 0} {
-    error "final: $violations routing violations"
+set over [limit_violations]
+if {$violations > 0 || $over > 0} {
+    error "final: $violations routing violations, $over pins over their slew or load limit"
 }
