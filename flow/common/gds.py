@@ -63,7 +63,11 @@ if missing:
     print(f"gds: cells without layout: {' '.join(sorted(missing))}")
     sys.exit(1)
 
-layout.write(output)
+# Without time stamps, so that a layout built again from the same DEF gives
+# the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(output, save_options)
 instances = top.child_instances()
 print(f"gds: {output}, top cell {top.name}, {instances} instances, "
       f"empty cells: {' '.join(sorted(emptied)) or 'none'}")
