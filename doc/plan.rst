@@ -962,7 +962,7 @@ The groups go in after the last repair of the placement stage, at their
 points, and the detailed placement of that stage legalizes them with the
 rest. The following table gives the distance from each logic cell to the
 nearest spare of a type (Manhattan, between cell centres) on the layouts of
-run K6, as ``make spare-cells`` reports it.
+run K7, as ``make spare-cells`` reports it.
 
 ============= ======================= ======================= =======================
 Level         NAND2x1 mean / max (um) NAND4xp75 mean / max    HB1xp67 mean / max
@@ -1014,7 +1014,7 @@ that needs a reset value takes one more gate of the group.
 ---------
 
 The following table gives the cost of the spares on the layouts of run
-K6. Leakage is the mean over the states that Liberty lists, at the
+K7. Leakage is the mean over the states that Liberty lists, at the
 typical corner of the power check and at the slow corner.
 
 ===================================== ========== ========== ========

@@ -360,7 +360,9 @@ slow, and 21.2, 0.9 and 5.0 ps at fast.
 7.2 When and why
 ----------------
 
-The growth is present as the tree is built. The flow's own report right
+The swap of placement and views in this section ran a copy of the first
+part of the tree step that was never committed, so its figures cannot be
+made again from the repository. The growth is present as the tree is built. The flow's own report right
 after the tree builder (``build/impairment_engine/route/tree_partition_clocks.txt``)
 reads 372.8 ps (F3) against 324.8 ps (F2) at slow, with the statistics pin
 at 161.4 against 123.9 ps, so routing and the later repairs did not make

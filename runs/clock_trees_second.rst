@@ -22,7 +22,9 @@ of every repair other than hold repair.
 Runs E1 to E21 built only the tree stage of a partition, from the placed
 database of run F3's sources, with the stage script's settings overridden
 from the command line of a copy of the script (not kept in the
-repository). Their figures are placement estimates. The following table
+repository). Their figures are placement estimates, and they cannot be
+made again from the repository: the copy of the tree stage was never
+committed, and the stages it copied have changed since. The following table
 gives the mean register latency at slow and fast, the levels and buffers
 that the tree builder reported, and the spread of the registers' late
 arrival at slow.

@@ -194,18 +194,40 @@ Hold slack ``axi_clk`` to ``clk``, fast    11.97 ps     6.76 ps
 Hold slack ``clk`` to ``axi_clk``, fast    13.48 ps     13.68 ps
 ========================================== ============ ============
 
-With the fix the final stage would time exactly what sign-off times, so
-the 6 ps crossing hold margin would no longer stand for an extraction
-difference. It still covers the repair stages, which time the router's own
-extraction.
+6. The fix in the flow
+======================
 
-6. Not compared
+Every stage that extracts a routed layout now writes its DEF and extracts
+it in an OpenROAD session with the lines above (``extract_layout`` in
+``flow/common/design.tcl``, ``flow/common/extract.tcl``): the hold repair
+after routing, the delay cell trim, the final stage and the partitions'
+and the top's timing views. The layout sessions stay in the router and
+read the SPEF back by corner. The top's crossing hold margin, which stood
+for this difference alone, went from 6 ps to 0.
+
+On release 1.3's layouts (run K7) and sign-off's run on them (G5),
+``make extraction-compare`` read::
+
+    extraction compare: nets 32790 and 32790, only in first 0, only in second 0
+    extraction compare clock: nets 375; C absolute _048274934350_ +0.000 fF (+0.00%); ...
+    clock arrivals arrivals_slow: 375 clock nets, 5170 sinks, worst +0.00 ps on _048274934350_ at ...
+    clock arrivals arrivals_fast: 375 clock nets, 5170 sinks, worst +0.00 ps on _048274934350_ at ...
+
+The target fails where the clock arrivals of the two extractions differ
+by more than 0.05 ps, the rounding of its report, since the crossing
+margin of 0 ps rests on them. On the release 1.2 files above its last step
+read::
+
+    clock arrivals arrivals_slow: FAIL, worst 5.82 ps, over the limit of 0.05 ps
+
+``make signoff`` runs the target after the top's sign-off.
+
+7. Not compared
 ===============
 
-The partitions' extractions (``views.tcl`` and ``delay_trim.tcl``) use the
-router's extraction too and were not compared with sign-off's. Only the
-``func`` mode was timed, and only setup arrivals of the rising edge were
-compared. The fix was not put into the final stage, and no layout was
-rebuilt with it. The partition views are those of a later build than the
-release's top, which changes the arrival at the partitions' clock pins in
-both sessions alike.
+The partitions' extractions were not compared with sign-off's net by net.
+They run the same script on the same rules. Only the ``func`` mode was
+timed, and only the late arrivals of the rising edge were compared. The
+partition views of the first comparison were those of a later build than
+the release 1.2 top, which moves the arrival at the partitions' clock pins
+in both sessions alike.

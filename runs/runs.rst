@@ -493,6 +493,28 @@ they are estimates. n/a marks a figure that the stage does not give.
      - 0
      - 3410
      - 24,386
+   * - G5
+     - dce1c39
+     - lane_pair
+     - K7's layout (spare cells), whole sign-off PASS with --record
+     - +27.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3439
+     - 20,920
+   * - G5
+     - dce1c39
+     - statistics
+     - K7's layout (spare cells), whole sign-off PASS with --record
+     - +9.5
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 1939
+     - 12,014
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept
@@ -554,6 +576,11 @@ Record                                Decision
                                       layouts
 ``signoff_make_fourth.txt``           ``make signoff`` of release 1.2 from a clean
                                       checkout, against the release bars
+``extraction_first.rst``              run X1: the top's extraction against sign-off's net
+                                      by net, its cause and the layout extracted as
+                                      sign-off extracts it
+``spare_cells_first.rst``             runs K1 to K7: spare cells in every level, their
+                                      reach and cost
 ===================================== ======================================================
 
 Each routed level also has the excerpts of its sign-off reports
@@ -575,3 +602,7 @@ were not kept. Their figures are in that record. The runs E1 to E21, T1 to T6 an
 H1 to H4 were made from the working tree and commits between 2c46133 and
 d5e32b0, and their figures are in ``clock_trees_second.rst``; the table
 above gives their sign-off runs G3 and G4 and the release runs F4 and F5.
+The layout runs K1 to K7 were made from the working tree between commits
+7b686bb and dce1c39, and their figures are in ``spare_cells_first.rst``;
+the table gives their sign-off runs G5. Run X1 compared the extractions of
+release 1.2's top, and made no layout.

@@ -85,7 +85,7 @@ if {[info exists ::env(ARRIVAL_FIRST)]} {
 
     # The top's crossing margin rests on this difference
     if {[info exists ::env(ARRIVAL_LIMIT_PS)] && abs($worst_value) > $::env(ARRIVAL_LIMIT_PS)} {
-        puts [format "clock arrivals %s: FAIL, %.2f ps over the limit of %s ps" $label abs($worst_value) \
+        puts [format "clock arrivals %s: FAIL, worst %.2f ps, over the limit of %s ps" $label [expr {abs($worst_value)}] \
             $::env(ARRIVAL_LIMIT_PS)]
         exit 1
     }
