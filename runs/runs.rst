@@ -515,6 +515,17 @@ they are estimates. n/a marks a figure that the stage does not give.
      - 0
      - 1939
      - 12,014
+   * - G5
+     - dce1c39
+     - impairment_engine
+     - K7's layout (spare cells), whole sign-off with --record, every check PASS but levels (the partitions' runs had not yet judged their GDS); levels and power again with --record, PASS
+     - +62.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3612
+     - 25,961
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept

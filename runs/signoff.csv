@@ -1,44 +1,44 @@
 name,figure,value
 impairment_engine,bench_max_latency_cycles,10
 impairment_engine,bench_min_port_mpps,333.3
-impairment_engine,cell_area_um2,3410.32
+impairment_engine,cell_area_um2,3611.67
 impairment_engine,core_area_um2,94433.6
 impairment_engine,die_area_um2,95848.2
 impairment_engine,excepted_endpoints,8
 impairment_engine,exceptions,4
-impairment_engine,hold_slack_ns,0.004857
+impairment_engine,hold_slack_ns,0.005446
 impairment_engine,max_delays_ns,1
 impairment_engine,period_ns,1
-impairment_engine,power_mw,233.207
-impairment_engine,setup_slack_ns,0.043987
+impairment_engine,power_mw,234.551
+impairment_engine,setup_slack_ns,0.062694
 impairment_engine,synth_cells,13809
 impairment_engine,timed_endpoints,35224
-impairment_engine,wire_length_um,199549
+impairment_engine,wire_length_um,202330
 lane_pair,bench_max_latency_cycles,10
 lane_pair,bench_min_port_mpps,333.3
-lane_pair,cell_area_um2,3361.67
+lane_pair,cell_area_um2,3439.1
 lane_pair,core_area_um2,12748.3
 lane_pair,die_area_um2,13244.7
 lane_pair,excepted_endpoints,0
 lane_pair,exceptions,2
-lane_pair,hold_slack_ns,0.003579
+lane_pair,hold_slack_ns,0.005021
 lane_pair,period_ns,1
-lane_pair,power_mw,42.1334
-lane_pair,setup_slack_ns,0.031317
+lane_pair,power_mw,42.1828
+lane_pair,setup_slack_ns,0.027461
 lane_pair,synth_cells,15634
 lane_pair,timed_endpoints,25328
-lane_pair,wire_length_um,238828
+lane_pair,wire_length_um,239511
 statistics,bench_max_latency_cycles,10
 statistics,bench_min_port_mpps,333.3
-statistics,cell_area_um2,1852.94
+statistics,cell_area_um2,1938.67
 statistics,core_area_um2,24873.2
 statistics,die_area_um2,25919.3
 statistics,excepted_endpoints,0
 statistics,exceptions,2
-statistics,hold_slack_ns,0.004329
+statistics,hold_slack_ns,0.005484
 statistics,period_ns,1
-statistics,power_mw,51.6121
-statistics,setup_slack_ns,0.014865
+statistics,power_mw,51.6672
+statistics,setup_slack_ns,0.009499
 statistics,synth_cells,9532
 statistics,timed_endpoints,13954
-statistics,wire_length_um,187043
+statistics,wire_length_um,188838
