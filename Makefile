@@ -53,13 +53,12 @@ mutants:
 # Sign-off of every level
 # -----------------------------------------------------------------------------
 # Every level is rebuilt from its sources to GDS, then the sign-off command
-# runs whole on the partitions and the top, one level at a time, and the
-# project's own checks follow. Every step runs even after a failure; the
+# runs whole on both partitions side by side, and on the top beside the
+# scan shift simulations, and the project's own checks follow. Every step runs even after a failure; the
 # summary counts them and its logs are in build/signoff_steps.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_STEPS   := handoff route-impairment_engine \
-                   signoff-lane_pair signoff-statistics signoff-impairment_engine \
-                   scan-shift-lane_pair+scan-shift-statistics+scan-shift-impairment_engine \
+SIGNOFF_STEPS   := handoff route-impairment_engine signoff-lane_pair+signoff-statistics \
+                   signoff-impairment_engine+scan-shift-lane_pair+scan-shift-statistics+scan-shift-impairment_engine \
                    reset-x+reset-x-netlist+flat-timing+clock-report+top-view-check \
                    slvt-share+utilization+channel-widths+ir-split+spare-cells extraction-compare
 

@@ -118,12 +118,18 @@ foreach line $annotation {
     if {[regexp {^Found\s+(\d+)\s+unannotated drivers} $line]} {
         set counted 1
     } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+        # A port's net goes by the port's name, and an unread input port
+        # has no wire to extract
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            set pin [get_ports -quiet $name]
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+        } else {
+            lappend unannotated $name
+            continue
         }
-        set net [get_nets -quiet -of_objects $pin]
-        if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0)} {
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
             lappend unannotated $name
         }
     }
