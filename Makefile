@@ -12,8 +12,10 @@ SHELL         := /bin/bash
 
 include tools/tools.mk
 include tools/sim_checks.mk
+include tools/eco.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/eco.mk
 include scripts/checks.mk
 include scripts/clock_checks.mk
 include scripts/extraction.mk
@@ -53,12 +55,16 @@ mutants:
 # Sign-off of every level
 # -----------------------------------------------------------------------------
 # Every level is rebuilt from its sources to GDS, then the sign-off command
-# runs whole on both partitions side by side, and on the top beside the
-# scan shift simulations, and the project's own checks follow. Every step runs even after a failure; the
+# runs whole on the partitions and the top, one level at a time. The top's
+# change in metal (release 1.3.1) is made on that top and signed off in its
+# patched copy, its views are built and checked, and the project's own
+# checks follow. Every step runs even after a failure; the
 # summary counts them and its logs are in build/signoff_steps.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_STEPS   := handoff route-impairment_engine signoff-lane_pair+signoff-statistics \
-                   signoff-impairment_engine+scan-shift-lane_pair+scan-shift-statistics+scan-shift-impairment_engine \
+SIGNOFF_STEPS   := handoff route-impairment_engine \
+                   signoff-lane_pair signoff-statistics signoff-impairment_engine \
+                   eco signoff-eco eco-views \
+                   scan-shift-lane_pair+scan-shift-statistics+scan-shift-impairment_engine \
                    reset-x+reset-x-netlist+flat-timing+clock-report+top-view-check \
                    slvt-share+utilization+channel-widths+ir-split+spare-cells extraction-compare
 
@@ -81,7 +87,7 @@ signoff:
 CI_PLACEMENT       ?= place-lane_pair
 CI_PLACED_NETLIST  ?= build/lane_pair/place/lane_pair.v
 CI_FLOORPLAN_CHECK ?= check-floorplan
-CI_STEPS := bench-lane_pair+bench-statistics+bench-impairment_engine mutants \
+CI_STEPS := bench-lane_pair+bench-statistics+bench-impairment_engine+bench-eco mutants \
             $(CI_PLACEMENT) equivalence-lane_pair \
             early-lane_pair+early-statistics+early-impairment_engine $(CI_FLOORPLAN_CHECK)
 
@@ -105,6 +111,9 @@ help:
 	@echo "clock-trees            levels, clusters and trunks of every clock tree at both corners"
 	@echo "clock-power            clock network power of every level on the sign-off's workload activity"
 	@echo "handoff                hand-off views of both partitions and of the top"
+	@echo "eco                    the top's change in metal: patch, proof, spares, routing, GDS and patched copy"
+	@echo "signoff-eco, eco-views sign-off of the change in its patched copy; its views and their check"
+	@echo "bench-eco              lock, design and bench of the change in its patched copy, as CI runs them"
 	@echo "flat-timing            flat timing of the routed block, with every partition instance held to its budgets"
 	@echo "spare-cells            spare cells of every level, their reach, area and leakage"
 	@echo "extraction-compare     the top's extraction against sign-off's, net by net and at every clock sink"
