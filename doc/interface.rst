@@ -295,8 +295,12 @@ uniforms are ``u_trans = r[15:0]``, ``u_loss = r[31:16]`` and
 After every core reset, port p is loaded with the default seed
 ``s0 = 64'h9E3779B97F4A7C15 ^ p`` and ``s1 = 64'hD1B54A32D192ED03 ^ (p << 32)``
 before any descriptor is accepted. A seed written over AXI (section 6.3)
-replaces the whole state. A zero seed is stored as written, and the generator
-then gives zero for ever, so software must not write one.
+replaces the whole state. A zero seed, with all 128 bits of ``s0`` and ``s1``
+at 0, would make the generator give zero for ever. From release 1.3.1 on, the
+commit of a zero seed is answered SLVERR (section 6.1) and the generator keeps
+its state. A seed with any bit set is accepted, including one whose ``s0`` is
+zero. Release 1.3 and earlier store a zero seed as written, so software must
+not write one to them.
 
 5.2 Loss
 --------
@@ -438,8 +442,9 @@ Order Condition                                                     Response
 3     a write has ``axi_wstrb`` other than 4'hF                     SLVERR
 4     write to a read-only location, read of a write-only           SLVERR
       location, flow index ``>= FLOWS_PER_PORT``, write to counter
-      words 1 to 4, or flow-state write to port p while STATUS bit
-      p is 0
+      words 1 to 4, flow-state write to port p while STATUS bit
+      p is 0, or commit of a zero seed from release 1.3.1 on
+      (section 5.1)
 5     none of the above                                             OKAY
 ===== ============================================================= ========
 
@@ -459,7 +464,7 @@ returns DECERR.
 ====================================== ======== ===========================================
 Address                                Access   Content
 ====================================== ======== ===========================================
-0x00000                                RO       ID, 0x494D5001
+0x00000                                RO       ID, 0x494D5002 from release 1.3.1
 0x00004                                RO       STATUS
 0x00008                                RO       ``FLOWS_PER_PORT``
 0x01000 + r*8 + w*4 (r < 128, w < 2)   WO       loss-profile row r, word w
@@ -469,6 +474,8 @@ Address                                Access   Content
 0x08000 + p*0x800 + f*4 (p < 8)        WO       flow state of port p, flow f
 0x20000 + p*0x4000 + f*32 + w*4        RW       counters of port p, flow f, word w (w < 5)
 ====================================== ======== ===========================================
+
+The ID register reads 0x494D5001 in release 1.3 and earlier.
 
 The STATUS register is laid out as the following table gives.
 

@@ -36,6 +36,7 @@ DEFAULT_S0     = 0x9E3779B97F4A7C15
 DEFAULT_S1     = 0xD1B54A32D192ED03
 
 ID_VALUE       = 0x494D5001
+ID_VALUE_1_3_1 = 0x494D5002
 ADDRESS_BITS   = 18
 BUS_STAGES     = 4
 BUS_WIDTH      = 1088
@@ -52,6 +53,11 @@ REORDERED_BITS = 28
 
 class UnspecifiedBehaviour(Exception):
     """Raised where the specification leaves the outcome open."""
+
+
+def release_number(release):
+    """Release text such as "1.3.1" as a tuple that compares in order."""
+    return tuple(int(part) for part in release.split("."))
 
 
 def signed(value, bits):
@@ -441,9 +447,12 @@ class BusPassThrough:
 # Engine
 # -----------------------------------------------------------------------------
 class Engine:
-    def __init__(self, flows=256):
+    def __init__(self, flows=256, release="1.3"):
         assert flows in (128, 256, 512)
         self.flows = flows
+        self.design_release = release
+        self.refuses_zero_seed = release_number(release) >= (1, 3, 1)
+        self.id_value = ID_VALUE_1_3_1 if self.refuses_zero_seed else ID_VALUE
         self.loss_rows = [None] * LOSS_ROWS
         self.delay_tables = DelayTables()
         self.staging = [0] * 3
@@ -498,7 +507,7 @@ class Engine:
             return DECERR, 0
 
         if target.kind == "id":
-            return OKAY, ID_VALUE
+            return OKAY, self.id_value
         if target.kind == "status":
             return OKAY, self.status()
         if target.kind == "flows":
@@ -550,17 +559,21 @@ class Engine:
             return OKAY
         staged = self.staging[:commit_word]
         value = sum(staged_word << (32 * n) for n, staged_word in enumerate(staged))
-        commit(target, value | data << (32 * commit_word))
-        return OKAY
+        return commit(target, value | data << (32 * commit_word))
 
     def commit_loss(self, target, value):
         self.loss_rows[target.row] = value
+        return OKAY
 
     def commit_delay(self, target, value):
         self.delay_tables.write_row(int(target.kind[-1]), target.row, value)
+        return OKAY
 
     def commit_seed(self, target, value):
+        if value == 0 and self.refuses_zero_seed:
+            return SLVERR
         self.ports[target.port].generator.load_seed(value)
+        return OKAY
 
     # convenience for directed tests
     def write_loss_profile(self, row, profile):

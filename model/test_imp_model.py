@@ -19,8 +19,8 @@ def linear_points(step=1000):
     return [step * j for j in range(m.POINTS)]
 
 
-def engine_with_tables(flows=256, profile=m.LossProfile(0, 0, 0, 0), points=None):
-    engine = m.Engine(flows)
+def engine_with_tables(flows=256, profile=m.LossProfile(0, 0, 0, 0), points=None, release="1.3"):
+    engine = m.Engine(flows, release)
     for row in range(m.LOSS_ROWS):
         engine.write_loss_profile(row, profile)
     for distribution in range(m.DISTRIBUTIONS):
@@ -177,6 +177,79 @@ def test_engine_draws_one_output_per_descriptor():
     for index in range(50):
         verdict = engine.accept(3, descriptor(flow=index % 4, arrival=100 * index))
         assert verdict.uniforms == m.Uniforms.from_output(reference.next())
+
+
+# -----------------------------------------------------------------------------
+# Seed rule by release
+# -----------------------------------------------------------------------------
+def write_seed(engine, port, seed):
+    """Four seed words, word 3 last; returns the commit's response."""
+    for word in range(3):
+        assert engine.axi_write(0x04000 + port * 16 + word * 4, (seed >> (32 * word)) & m.MASK32) == m.OKAY
+    return engine.axi_write(0x04000 + port * 16 + 12, seed >> 96)
+
+
+def test_zero_seed_stored_up_to_release_1_3():
+    for release in (None, "1.2", "1.3"):
+        engine = m.Engine() if release is None else m.Engine(release=release)
+        assert write_seed(engine, 5, 0) == m.OKAY
+        assert (engine.ports[5].generator.s0, engine.ports[5].generator.s1) == (0, 0)
+        assert engine.ports[5].generator.next() == 0
+
+
+def test_zero_seed_refused_from_release_1_3_1():
+    for release in ("1.3.1", "1.4"):
+        engine = engine_with_tables(release=release)
+        for port in range(m.PORTS):
+            for index in range(port + 1):
+                engine.accept(port, descriptor(arrival=10 * index))
+            generator = engine.ports[port].generator
+            reference = m.Xorshift128Plus(generator.s0, generator.s1)
+            assert write_seed(engine, port, 0) == m.SLVERR
+            assert (generator.s0, generator.s1) == (reference.s0, reference.s1)
+            assert engine.staging == [0, 0, 0]
+            for index in range(4):
+                verdict = engine.accept(port, descriptor(arrival=1000 + index))
+                assert verdict.uniforms == m.Uniforms.from_output(reference.next())
+
+
+def test_every_single_bit_seed_accepted():
+    for release in ("1.3", "1.3.1"):
+        engine = m.Engine(release=release)
+        for bit in range(128):
+            port = bit % m.PORTS
+            assert write_seed(engine, port, 1 << bit) == m.OKAY
+            generator = engine.ports[port].generator
+            assert generator.s0 | generator.s1 << 64 == 1 << bit
+            reference = m.Xorshift128Plus((1 << bit) & m.MASK64, (1 << bit) >> 64)
+            assert [generator.next() for _ in range(8)] == [reference.next() for _ in range(8)]
+
+
+def test_seed_with_zero_s0_accepted():
+    randomizer = random.Random(13)
+    engine = m.Engine(release="1.3.1")
+    for s1 in (1, 1 << 63, m.MASK64, randomizer.getrandbits(64)):
+        assert write_seed(engine, 2, s1 << 64) == m.OKAY
+        assert (engine.ports[2].generator.s0, engine.ports[2].generator.s1) == (0, s1)
+        assert engine.ports[2].generator.next() == CStyleXorshift(0, s1).next()
+
+
+def test_zero_rows_of_tables_still_accepted_from_release_1_3_1():
+    engine = m.Engine(release="1.3.1")
+    assert engine.axi_write(0x01000 + 3 * 8, 0) == m.OKAY
+    assert engine.axi_write(0x01000 + 3 * 8 + 4, 0) == m.OKAY
+    assert engine.loss_rows[3] == 0
+    for word in range(4):
+        assert engine.axi_write(0x03000 + 7 * 16 + word * 4, 0) == m.OKAY
+    assert engine.delay_tables.rows[1][7] == 0
+
+
+def test_id_value_by_release():
+    for release, value in ((None, 0x494D5001), ("1.2", 0x494D5001), ("1.3", 0x494D5001),
+                           ("1.3.1", 0x494D5002), ("1.4", 0x494D5002)):
+        engine = m.Engine() if release is None else m.Engine(release=release)
+        assert engine.axi_read(0x00000) == (m.OKAY, value)
+        assert engine.axi_write(0x00000, 0) == m.SLVERR
 
 
 # -----------------------------------------------------------------------------
