@@ -63,7 +63,7 @@ mutants:
 SIGNOFF_THREADS ?= 4
 SIGNOFF_STEPS   := handoff route-impairment_engine \
                    signoff-lane_pair signoff-statistics signoff-impairment_engine \
-                   eco signoff-eco eco-views \
+                   eco signoff-eco-lane_pair signoff-eco-statistics signoff-eco eco-views \
                    scan-shift-lane_pair+scan-shift-statistics+scan-shift-impairment_engine \
                    reset-x+reset-x-netlist+flat-timing+clock-report+top-view-check \
                    slvt-share+utilization+channel-widths+ir-split+spare-cells extraction-compare

@@ -119,7 +119,13 @@ eco-project:
 	@ln -s $(abspath build) $(ECO_PROJECT)/build
 	@echo "patched copy: $(ECO_PROJECT)"
 
-# Sign-off of the change, from the patched copy
+# Sign-off of the change, from the patched copy. The partitions are signed
+# off there first, because a partition's run holds the RTL and testbench
+# that it was judged with, and the top's levels check compares them.
+$(foreach level,lane_pair statistics,$(eval signoff-eco-$(level): ; \
+    cd $$(ECO_PROJECT) && signoff run signoff/$(level).toml $$(if $$(SIGNOFF_RELEASE),--release) \
+        -j $$(SIGNOFF_THREADS) --out build/signoff/$(level)_eco))
+
 signoff-eco:
 	cd $(ECO_PROJECT) && signoff run signoff/impairment_engine_eco.toml $(if $(SIGNOFF_RELEASE),--release) \
 	    -j $(SIGNOFF_THREADS) --out build/signoff/impairment_engine_eco
@@ -129,4 +135,5 @@ bench-eco: eco-project
 	cd $(ECO_PROJECT) && signoff run signoff/impairment_engine_eco.toml --only lock,design,bench \
 	    --out build/signoff_only/impairment_engine_eco
 
-.PHONY: eco eco-assign eco-layout eco-gds eco-views eco-pictures eco-project signoff-eco bench-eco
+.PHONY: eco eco-assign eco-layout eco-gds eco-views eco-pictures eco-project signoff-eco bench-eco \
+        signoff-eco-lane_pair signoff-eco-statistics

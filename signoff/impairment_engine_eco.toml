@@ -38,17 +38,21 @@ vars = { MODE = "shift" }
 # -----------------------------------------------------------------------------
 # Hardened blocks and memories
 # -----------------------------------------------------------------------------
+# The partitions are signed off again in the patched copy, since their
+# runs hold the RTL and testbench that they were judged with
 [[macro]]
-name  = "lane_pair"
-lef   = "build/lane_pair/views/lane_pair.lef"
-gds   = "build/lane_pair/final/lane_pair.gds"
-lib   = { slow = "build/lane_pair/views/lane_pair_slow.lib", typical = "build/lane_pair/views/lane_pair_typical.lib", fast = "build/lane_pair/views/lane_pair_fast.lib" }
+name   = "lane_pair"
+lef    = "build/lane_pair/views/lane_pair.lef"
+gds    = "build/lane_pair/final/lane_pair.gds"
+report = "build/signoff/lane_pair_eco/report.json"
+lib    = { slow = "build/lane_pair/views/lane_pair_slow.lib", typical = "build/lane_pair/views/lane_pair_typical.lib", fast = "build/lane_pair/views/lane_pair_fast.lib" }
 
 [[macro]]
-name  = "statistics"
-lef   = "build/statistics/views/statistics.lef"
-gds   = "build/statistics/final/statistics.gds"
-lib   = { slow = "build/statistics/views/statistics_slow.lib", typical = "build/statistics/views/statistics_typical.lib", fast = "build/statistics/views/statistics_fast.lib" }
+name   = "statistics"
+lef    = "build/statistics/views/statistics.lef"
+gds    = "build/statistics/final/statistics.gds"
+report = "build/signoff/statistics_eco/report.json"
+lib    = { slow = "build/statistics/views/statistics_slow.lib", typical = "build/statistics/views/statistics_typical.lib", fast = "build/statistics/views/statistics_fast.lib" }
 
 [[macro]]
 name  = "fakeram7_256x34"
