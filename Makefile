@@ -55,16 +55,16 @@ mutants:
 # Sign-off of every level
 # -----------------------------------------------------------------------------
 # Every level is rebuilt from its sources to GDS, then the sign-off command
-# runs whole on the partitions and the top, one level at a time. The top's
-# change in metal (release 1.3.1) is made on that top and signed off in its
-# patched copy, its views are built and checked, and the project's own
-# checks follow. Every step runs even after a failure; the
-# summary counts them and its logs are in build/signoff_steps.
+# runs whole on both partitions side by side, while the top's change in
+# metal (release 1.3.1) is made on the routed top, then on the top beside
+# the partitions' runs in the change's patched copy, then on the changed top
+# beside its views and the scan shift simulations, and the project's own
+# checks follow. Every step runs even after a failure; the summary counts
+# them and its logs are in build/signoff_steps.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_STEPS   := handoff route-impairment_engine \
-                   signoff-lane_pair signoff-statistics signoff-impairment_engine \
-                   eco signoff-eco-lane_pair signoff-eco-statistics signoff-eco eco-views \
-                   scan-shift-lane_pair+scan-shift-statistics+scan-shift-impairment_engine \
+SIGNOFF_STEPS   := handoff route-impairment_engine signoff-lane_pair+signoff-statistics+eco \
+                   signoff-impairment_engine+signoff-eco-lane_pair+signoff-eco-statistics \
+                   signoff-eco+eco-views+scan-shift-lane_pair+scan-shift-statistics+scan-shift-impairment_engine \
                    reset-x+reset-x-netlist+flat-timing+clock-report+top-view-check \
                    slvt-share+utilization+channel-widths+ir-split+spare-cells extraction-compare
 
