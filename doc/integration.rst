@@ -43,16 +43,16 @@ abstract obstructs M1 to M7 over the whole block.
 
 The block takes two clocks, listed in the following table with the
 insertion delay from the pin to the mean of the registers, at slow and
-fast by the clock report on the extracted final layout (run F5), and at
-typical for ``clk`` by the top's typical timing view (run F5, the mean over
+fast by the clock report on the extracted final layout (run F6), and at
+typical for ``clk`` by the top's typical timing view (run F6, the mean over
 the ``clk`` and ``axi_clk`` registers together). The typical corner of
 ``axi_clk`` was not measured alone.
 
 =========== ========== ========= ==================================== ======================
 Pin         Function   Shift     Insertion delay, slow / typ. / fast   Registers
 =========== ========== ========= ==================================== ======================
-``clk``     1.0 GHz    100 MHz   258.8 / 201.2 / 170.9 ps             top, both partitions
-``axi_clk`` 500 MHz    100 MHz   277.1 / - / 185.1 ps                 AXI slave in the top
+``clk``     1.0 GHz    100 MHz   275.0 / 214.9 / 183.2 ps             top, both partitions
+``axi_clk`` 500 MHz    100 MHz   291.1 / - / 194.8 ps                 AXI slave in the top
 =========== ========== ========= ==================================== ======================
 
 ``axi_clk`` must be divided from the core clock by the chip's clock
@@ -64,8 +64,8 @@ has no synchronizer on them, so a larger skew or a different phase breaks it.
 Both clocks must run while either reset is asserted. In shift mode both pins
 carry the 100 MHz shift clock. Inside the block the partitions' registers
 arrive within 10 ps of the mean of the top's ``clk`` registers at both
-corners (-0.3 to +3.5 ps at slow, -0.3 to +4.7 ps at fast), and the
-``axi_clk`` registers 17.6 ps (slow) and 14.4 ps (fast) after the ``clk``
+corners (-0.5 to +2.6 ps at slow, -6.1 to +2.6 ps at fast), and the
+``axi_clk`` registers 16.0 ps (slow) and 10.6 ps (fast) after the ``clk``
 registers that exchange data with them, which the timing of every path
 between the two clocks includes. The trees of every level are given in the plan, section
 8.6, and measured level by level in ``runs/clock_trees_second.rst``.
@@ -157,7 +157,10 @@ by ``scripts/budget_table.py --rst`` from the flat timing tables of both
 runs. The arrivals of both runs count in the frames of the partitions'
 constraints (hold from the early mean, and setup at inputs from the late
 one). Every arrival of run F5 lies inside its window, and ``make
-flat-timing`` fails when one does not.
+flat-timing`` fails when one does not. The windows are unchanged in
+release 1.3, whose flat timing (run F6) keeps every arrival inside them,
+with the budget table against release 1.2 in
+``runs/impairment_engine_flat_timing_seventh.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +624,7 @@ The block's supply pins are its M8 and M9 straps (section 2), and the
 chip's bumps must feed every M9 pair. The power of each level on the
 testbench's workload run (typical corner, activity from the RTL simulation
 without cell delays, so glitch power is left out) and its static IR drop,
-both by the sign-off command, are given in the following table (run F5).
+both by the sign-off command, are given in the following table (run F6).
 The memories count with the specification's 3 mW per 256x128 and 1.5 mW
 per smaller macro, so these figures are estimates. The drop of each level
 is taken with its own supply pins as ideal feeds: the partitions' M6 pins,
@@ -630,18 +633,19 @@ and the top's M9 straps.
 =============== ========== ============ ========================= ============
 Level           Instances  Power each   IR drop, VDD / VSS        Share
 =============== ========== ============ ========================= ============
-lane pair       4          42.1 mW      0.66% / 0.60%             1%
-statistics      1          51.6 mW      0.57% / 0.53%             1%
-top             1          233.2 mW     1.09% / 0.96%             2%
+lane pair       4          42.2 mW      0.67% / 0.43%             1%
+statistics      1          51.7 mW      0.66% / 0.63%             1%
+top             1          234.6 mW     1.10% / 0.96%             2%
 =============== ========== ============ ========================= ============
 
-The top's 233.2 mW counts each partition with the power of its own run,
-and 220.1 mW of it is the partitions' own. The clock network (tree cells
+The top's 234.6 mW counts each partition with the power of its own run,
+and 220.4 mW of it is the partitions' own. The clock network (tree cells
 with their nets, and the registers' clock pins) takes 8.3 mW of each lane
-pair, 3.8 mW of statistics and 8.4 mW of the top's own logic, by ``make
-clock-power``. The top's drop is worst over lane pairs 0 and 1, whose
+pair, 3.8 mW of statistics and 9.4 mW of the top's own logic, by ``make
+clock-power`` on the sign-off runs G5. The spare cells' leakage is under
+1 uW a level at the slow corner. The top's drop is worst over lane pairs 0 and 1, whose
 current it carries from M9 through M8 and M7. The drops of the top and of
-the worst partition add to 1.75% on VDD and 1.56% on VSS, within the 3%
+the worst partition add to 1.76% on VDD and 1.59% on VSS, within the 3%
 per rail of the specification, which the IR split check holds. The drop along M9 from the chip's bumps to the
 block's straps comes on top and is the chip's to keep within the rest.
 
@@ -678,6 +682,9 @@ cell made from the view must therefore take no further derate.
 ``make top-view-check`` times every port of the top through its slow and
 fast views and flat through the routed block, and fails where a view states
 less than flat timing (``runs/impairment_engine_views_first.rst``).
+From release 1.3.1 the top's views are those of the changed top, built by
+``make eco-views`` into ``build/eco/views`` and checked against its flat
+timing in the same way. The partitions' views are release 1.3's.
 
 11. What was checked
 ====================
@@ -696,20 +703,70 @@ timing and power figure through them is an estimate. The block's GDS holds
 the memories as empty cells, and the LVS of the command traces metal to the
 cells' pins without extracting devices.
 
-12. Software notes
+12. Spare cells and changes in metal
+====================================
+
+From release 1.3 every level carries spare cells, tied and unread, so that
+a later change can be made in the metal and via layers alone (the plan,
+section 14). The following table gives them by level.
+
+============= ====== ====== ===================================================
+Level         Groups Cells  Where
+============= ====== ====== ===================================================
+lane pair     17     578    a 30 um grid, each port's flow-state update, the
+                            table-write landing
+statistics    13     462    a 50 um grid, the counter update, the readout
+top           32     1,001  a 55 um grid moved into the strip and channels,
+                            the AXI slave, the table-write fan-out, the bus
+                            bands
+============= ====== ====== ===================================================
+
+Every spare's name begins with ``spare_``. Spare logic cells and their tie
+nets are held dont_touch, and spare flops (SDFHx1, D, SI and SE tied low)
+are on the clock tree and outside the scan chains. A chip-level tool that
+removes unloaded cells or buffers must keep them, and a chip-level scan
+insertion must leave them out.
+
+A change is made as follows, and ``make eco`` runs steps 2 to 5 for the
+change named by ``ECO_NAME``:
+
+#. Write the RTL change as a patch in ``eco/NAME/rtl.patch``, the
+   testbench's change as ``bench.patch`` on a copy of the locked bench, and
+   the design description's as ``design.patch``, and check them in the
+   patched copy (``make bench-eco``).
+#. Synthesize the patched RTL and find the patch: the registers that change,
+   each proved, and the logic in their fan-in that the routed netlist lacks.
+#. Map the patch onto the spare types and prove the routed netlist with the
+   patch equal to the new netlist.
+#. Assign each patch cell to a spare of its type near its pins, connect
+   them, route the changed nets alone, and extract and time the layout.
+   A type that runs short or lies too far is barred and the patch mapped
+   again. A routing, antenna or timing miss stops the change with its
+   figure.
+#. Write the DEF, netlist, parasitics and GDS, build the changed top's
+   views, and sign the change off in its own configuration, whose frozen
+   check holds every cell, pin and the outline of the base.
+
+A change inside a lane pair is made on the lane pair's layout, and all four
+instances carry it. The top is then signed off again with the new views.
+
+13. Software notes
 ==================
 
 The block is brought up in the following order:
 
 #. Assert both resets, then wait for the AXI slave to open. A read of the ID
-   register (0x494D5001) completes once the core is ready.
+   register completes once the core is ready, and tells the releases apart:
+   0x494D5001 up to release 1.3, 0x494D5002 from release 1.3.1.
 #. Load every loss-profile row and every delay-table row that traffic will
    use. These tables are not cleared by reset and hold unknown values after
    power-up. A core reset alone keeps them.
 #. Write the seeds where a run must differ from the default one. Every port
    has a distinct default seed after each core reset, so a run is
    reproducible from its seeds and descriptors. A zero seed must not be
-   written.
+   written: up to release 1.3 it is stored and the port's generator gives
+   zero for ever, and from release 1.3.1 its commit is answered SLVERR and
+   the generator keeps its state.
 #. Start traffic. A port's flow state is initialized by its first
    descriptor, and STATUS bits 7 to 0 show which ports are ready. A
    flow-state write before that gets SLVERR.

@@ -1072,7 +1072,9 @@ the frozen release's RTL and scripts stay as they are. The steps are:
    frozen check holds the base release's cells, fill, placement, pins and
    outline, and its equivalence check compares the layout with the
    synthesis of the patched RTL. It runs in a copy of the project with the
-   patches applied, beside the project.
+   patches applied, beside the project, where the partitions are signed
+   off again first, because a partition's run holds the RTL and testbench
+   that it judged and the top's levels check compares them.
 
 ``make eco`` runs steps 2 to 6 and builds the patched copy, and
 ``make signoff`` runs it after the base release is built.

@@ -2,7 +2,260 @@
 Headsail-IMP releases
 =====================================
 
-1. Release 1.2
+1. Release 1.3.1
+================
+
+Release 1.3.1 is release 1.3 with one change of function made in the
+metal and via layers of the top alone: the commit of an all-zero seed is
+answered SLVERR and leaves the port's generator as it was, and the ID
+register reads 0x494D5002 (interface specification, sections 5.1, 6.1 and
+6.2). The partitions and every cell, fill cell, pin and the outline of the
+top are those of release 1.3. The RTL and scripts of release 1.3 stay as
+they are, so that ``make`` rebuilds its database, and the change is a
+script on that database (``make eco``, the plan, section 14.6) with the RTL
+and testbench changes as patches in ``eco/zero_seed/``. It has its own
+sign-off configuration, ``signoff/impairment_engine_eco.toml``, with the
+top's limits and a frozen table, run in a copy of the project with the
+patches applied.
+
+1.1 The change
+--------------
+
+The patch and its layout are recorded in ``runs/eco_first.rst`` (run M1)
+and summarized in the following table.
+
+=================================== ================================================
+Item                                Result
+=================================== ================================================
+registers whose next state changes  6 of 4,754, all in the AXI slave: the write
+                                    response and request (4), the read data (2)
+other registers and pins            17,605, each proved unchanged by the solver
+patch                               68 cells of the new netlist, mapped onto 97
+                                    spares (37 NAND4, 17 NOR2, 12 INV, 10 NAND2,
+                                    9 NOR4, 4 NAND3, 4 OAI22, 2 AO22, 2 NOR3)
+mapping rounds                      3: AOI21 and OAI21 barred, their spares lay
+                                    over 120 um away
+spares used by region               AXI slave 64, its general groups 16, fan-out
+                                    15, grid 2
+proof of the patch                  eqcheck, register by register: equivalent;
+                                    a wrong patch (one NAND4 as NOR4): not
+nets routed again                   313 (97 new), 0 routing and 0 antenna
+                                    violations
+wire added                          1,199.8 um: M2 160.7, M3 189.9, M4 262.5,
+                                    M5 140.9, M6 188.4, M7 257.5; longest net 81.1 um
+cells added, removed or moved       none (sign-off's frozen check)
+timing after the change             setup +37.3 ps, hold +3.0 ps at the worst end of
+                                    the top; the changed register inputs +637 ps
+                                    setup and +39.9 ps hold at worst
+run time                            2 min 30 s for ``make eco``
+=================================== ================================================
+
+1.2 Checks and results
+----------------------
+
+Release 1.3.1 is not yet signed off by a clean release run. Its first
+clean run, F7 on commit 7fccd14, rebuilt release 1.3 with layouts equal to
+run F6's byte for byte, made the change (the same DEF as run M1) and signed
+release 1.3's partitions off against the release bars. It then signed the
+partitions off again in the change's patched copy, whose RTL the top's
+levels check asks for, and those runs failed their bench, coverage,
+mutant and gate-level checks::
+
+    fail run/test=reset_core: BENCH FAIL 1 errors, first: edge 18147: ID register reads 494d5002
+
+The partitions are tested by the top's testbench, and their design
+descriptions still named the locked bench, which expects the ID of
+release 1.3. F7 was stopped there. Commit cbd286c points all three design
+descriptions of the patched copy at the patched bench. On the working
+build of run M1, which has the same layouts, the partitions and then the
+change were signed off against the release bars in the patched copy (run
+G6). The following table gives the checks of the change.
+
+=============================== ================ ============================================ ======
+Check                           Level            Result                                       Run
+=============================== ================ ============================================ ======
+partitions in the patched copy, lane pair,       SIGNOFF PASS, 28 / 28 checks passed,         G6
+release bars                    statistics       nothing open
+the change, release bars        changed top      G6_VERDICT                                   G6
+frozen: base layers, placement, changed top      no cell, fill cell or pin added, removed or  G6
+pins, outline                                    moved
+equivalence with the patched    changed top      proved, register by register                 G6
+RTL's synthesis
+setup / hold, every corner      changed top      G6_TIMING                                    G6
+patch proof                     patch            equivalent; a wrong patch not equivalent     M1
+lock, design, bench             patched copy     PASS, 11 runs of the patched bench           CI
+changed top's views             changed top      no port group stated less than flat          M1
+partitions' GDS                 both             equal to release 1.3's byte for byte         F7
+=============================== ================ ============================================ ======
+
+The sign-off report of the change is
+``runs/impairment_engine_eco_signoff_first.txt``. A clean ``make signoff
+SIGNOFF_RELEASE=1`` of commit cbd286c or later, which makes the change and
+signs it off in one run from an empty build folder, has not been run.
+
+1.3 Not checked
+---------------
+
+Everything listed for release 1.3 holds. In addition, the patched bench
+sees the generator only through the delay and loss uniforms of the
+verdicts that follow a seed, it never commits a seed while a descriptor of
+the same port is in flight, and it does not commit a zero seed right after
+an AXI reset or around a core reset. The proofs of the patch pair
+registers by name and hold ``scan_en`` low, so the scan paths are compared
+only by sign-off's own scan-free equivalence and by the scan shift
+simulation of the base.
+
+2. Release 1.3
+==============
+
+Release 1.3 is release 1.2's design with spare cells in every level, and
+with every routed layout extracted as sign-off extracts it. The RTL,
+testbench, outline, floorplan, power grid and clock plan are those of
+release 1.2 (RTL frozen at commit 34bb9e3). It was signed off by ``make
+signoff SIGNOFF_RELEASE=1`` on a clean checkout of commit 3daba96, in which
+the sign-off command ran whole at every level against its release bars and
+ended SIGNOFF PASS, and the project's own checks passed, the later of them
+run again in the same build after the run's make process was stopped
+(``runs/signoff_make_fifth.txt``, run F6, and section 2.3).
+
+2.1 Changes from release 1.2
+----------------------------
+
+The changes are listed in the following table with their reasons. The run
+records are ``runs/spare_cells_first.rst`` (runs K1 to K7) and
+``runs/extraction_first.rst`` (run X1).
+
+============================== =============================================== ==============================================
+Change                         Reason                                          Effect
+============================== =============================================== ==============================================
+spare cells in every level     a change after tape-out is made in metal and    3,775 spare cells in the block (2.8%, 3.8% and
+(plan, section 14)             via layers alone                                3.9% of the lane pair's, statistics' and top's
+                                                                               cells)
+layouts extracted by OpenROAD  the router's own extraction read the top's M7   the flow's clock arrivals equal sign-off's at
+from their DEF, with the kit's clock trunks with up to 15% less capacitance,   every clock sink (section 2.3)
+cut resistances                the clk tree 5.8 ps early
+crossing hold margin 0 ps      it stood for that extraction difference alone   no extra delay cells between the two clocks
+slew and load repaired after   a delay cell in front of a memory pin of        the final stage of every level stops on a
+the trim where a pin is over   statistics missed the slew limit once routed    pin over its limit
+============================== =============================================== ==============================================
+
+2.2 Results beside release 1.2
+------------------------------
+
+The figures of release 1.3 beside those of release 1.2 are given in the
+following table, each from its release run (F5 and F6). The clock network
+is the tree cells with the nets that they drive and the registers' clock
+pins, by ``make clock-power`` on the sign-off runs G4 and G5.
+
+=============================== ====================== ======================
+Figure                          Release 1.2 (F5)       Release 1.3 (F6)
+=============================== ====================== ======================
+setup, slow (lane pair, stats,  +31.3 / +14.9 / +44.0  +27.5 / +9.5 / +62.7
+top), ps
+hold (same), ps                 +3.6 / +4.3 / +4.9     +5.0 / +5.5 / +5.4
+flat timing, setup / hold, ps   +6.1 / +2.8            +9.5 / +0.3
+placed cells (block)            116,885                121,655
+placed cells without spares     116,885                117,880
+spare cells (block)             none                   3,775
+delay cells (block)             3,729                  3,912
+``clk`` insertion, top, slow /  258.8 / 170.9          275.0 / 183.2
+fast, ps
+lane pair / statistics own      138.3 / 164.4          142.4 / 166.1
+tree, slow, ps
+partitions from the top's mean  -0.3 to +3.5 (slow),   -0.5 to +2.6 (slow),
+                                -0.3 to +4.7 (fast)    -6.1 to +2.6 (fast)
+static IR drop, lane pair /     0.66 / 0.57 / 1.09     0.67 / 0.66 / 1.10
+statistics / top, % of VDD
+power, lane pair / statistics / 42.13 / 51.61 /        42.18 / 51.67 /
+block, mW                       233.21                 234.55
+clock network, lane pair /      8.27 / 3.76 / 8.42     8.33 / 3.81 / 9.36
+statistics / top, mW
+SLVT share (block)              6.6%                   6.2%
+utilization, final (lane pair / 57.7% / 53.3%          58.3% / 53.7%
+statistics)
+=============================== ====================== ======================
+
+The partitions' final utilization rises by 0.6 and 0.4 points, of which
+the spares take 0.59 and 0.25, and the starting utilization, counted from
+the synthesized cells, is unchanged. The top's clock tree draws 0.9 mW more
+(4.12 against 3.24 mW): it is sized on the new extraction, which reads
+more capacitance on its M7 trunks, and it feeds 38 spare flops. The share of
+each was not measured. Statistics' setup slack falls to +9.5 ps, on paths
+into its counter memories, and the top's rises to +62.7 ps. The top's
+``clk`` registers come 16 ps later at the slow corner, within the plan's
+aim of 290 ps, because the layout now reads its trunks as sign-off does.
+
+2.3 Checks and results
+----------------------
+
+The checks of run F6 are given in the following table. The hand-off views
+are those of section 5.1, built from release 1.3's files, and the flat
+timing record of the final layouts is
+``runs/impairment_engine_flat_timing_seventh.txt``.
+
+=============================== ================ ============================================ ======
+Check                           Levels           Result                                       Run
+=============================== ================ ============================================ ======
+sign-off command, release bars  every level      SIGNOFF PASS, 28 / 28 / 30 checks passed,    F6
+                                                 nothing open
+setup, slow corner              lane pair,       +27.5 / +9.5 / +62.7 ps                      F6
+                                statistics, top
+hold, every corner              same             +5.0 / +5.5 / +5.4 ps                        F6
+bench workload                  top              333.3 Mpps lowest port, 10 cycles latency    F6
+coverage, lines and branches    top              98.6% and 98.2%                              F6
+mutants, all and control        every level      29/30, 18/20 (top); 28/30, 16/20 (lane       F6
+                                                 pair); 27/30, 18/20 (statistics)
+static IR drop, sum per rail    block            1.76% VDD, 1.59% VSS of 3%                   F6
+power on the workload           top              234.6 mW (estimate, memories as specified)   F6
+die area goal                   top              95,848 um2, 218.592 x 438.480 um             F6
+scan shift simulation           every level      24 chains, spare flops outside them          F6
+four-state reset simulation     RTL, netlists    no control output unknown                    F6
+flat timing                     block            +9.5 ps setup, +0.3 ps hold, every           F6
+                                                 instance inside its budgets
+clock report                    every level      partitions -0.5 to +2.6 ps (slow) and -6.1   F6
+                                                 to +2.6 ps (fast) from the top's mean
+top views against flat timing   top              no port group stated less than flat          F6
+extraction against sign-off     top              every clock arrival equal (0.00 ps)          F6
+SLVT share                      block            6.2% (limit 28%)                             F6
+utilization at start            partitions       53.7% and 52.0% (targets 54% and 52%)        F6
+channel widths                  top              6.48 um (limit 12 um)                        F6
+spare cells                     every level      578 / 462 / 1,001 cells                      F6
+continuous integration          every level      11 passed, 0 failed                          CI
+=============================== ================ ============================================ ======
+
+The record of run F6 is ``runs/signoff_make_fifth.txt``. Its make process
+was stopped by mistake at 22:51, with the top's sign-off under way, when a
+stop meant for run F7 matched both runs. The step script went on to the
+end of the step that held the top's sign-off (SIGNOFF PASS) and then
+stopped. In that step the top's scan shift simulation failed, as it ran
+past its time-out of 600 s with both release runs and three sign-off runs
+on the machine. The scan shift simulation of the top and every later step
+were then run again in the same checkout and build folder
+(``build/signoff_steps_rest``), which is the second part of the record.
+Every routed DEF of run F6 equals that of run K7, and the partitions' GDS
+equal those of run F7 byte for byte. CI ran on clean clones of commits
+7fccd14 (544 s) and cbd286c (699 s) with an empty HOME, 11 of 11 each.
+
+2.4 Not checked
+---------------
+
+Everything listed for release 1.2 (section 3.4) still holds but its item
+on the crossing margin, which the extraction closes. In addition:
+
+* The spare cells were not timed, since they are tied and unread, and a
+  used spare flop is not in a scan chain until a change stitches it.
+* The distances from the logic to the spares are between cell centres.
+  The top's bus bands lie up to 99 um from a logic spare, and are served
+  by delay cells and buffers alone.
+* Only the top's extraction was compared with sign-off's net by net. The
+  partitions' extractions use the same script and rules, and their
+  sign-off figures agree with the flow's final figures within the table
+  of section 2.2.
+* Runs E1 to E21 of release 1.2 and the placement swap of release 1.1's
+  tree record cannot be made again from the repository (their scripts
+  were copies that were never committed).
+
+3. Release 1.2
 ==============
 
 Release 1.2 is release 1.1's design with clock trees built to a plan, the
@@ -15,7 +268,7 @@ off by ``make signoff SIGNOFF_RELEASE=1`` on a clean checkout of commit
 its release bars and ended SIGNOFF PASS, and the project's own checks
 passed (``runs/signoff_make_fourth.txt``, run F5).
 
-1.1 Changes from release 1.1
+3.1 Changes from release 1.1
 ----------------------------
 
 The changes are listed in the following table with their reasons. The run
@@ -45,7 +298,7 @@ trees, the top's margin 6 ps   1), and the top's shorter branches take less    b
                                OCV
 ============================== =============================================== ==============================================
 
-1.2 Results beside releases 1.1 and 1.0
+3.2 Results beside releases 1.1 and 1.0
 ---------------------------------------
 
 The figures of the three releases are given in the following table, each
@@ -74,11 +327,11 @@ clock network, lane pair /      -                      7.43 / 3.24 / 7.56     8.
 statistics / top, mW
 =============================== ====================== ====================== ======================
 
-1.3 Checks and results
+3.3 Checks and results
 ----------------------
 
 The checks of run F5 are given in the following table. The hand-off views
-are those of section 3.1, built from release 1.2's files, and the flat
+are those of section 5.1, built from release 1.2's files, and the flat
 timing record of the final layouts is
 ``runs/impairment_engine_flat_timing_sixth.txt``.
 
@@ -114,10 +367,10 @@ The record of run F5 is ``runs/signoff_make_fourth.txt``. CI ran on a clean
 clone of commit d5e32b0, whose design and flow files are those of the
 release commit, with an empty HOME, in 576 s.
 
-1.4 Not checked
+3.4 Not checked
 ---------------
 
-Everything listed in sections 2.4 and 3.3 still holds for release 1.2 but
+Everything listed in sections 4.4 and 5.3 still holds for release 1.2 but
 the item of 2,654 delay cells on paths that hold without them, which the
 trim closes down to the cells within its margin. In addition:
 
@@ -135,7 +388,7 @@ trim closes down to the cells within its margin. In addition:
 * Runs E1 to E21 of the tree settings ran a copy of the tree stage that is
   not in the repository, on placement estimates.
 
-2. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is release 1.0's design with the hold delay cells removed at
@@ -147,7 +400,7 @@ sign-off command ran whole at every level against its release bars and
 ended SIGNOFF PASS, and the project's own checks passed
 (``runs/signoff_make_third.txt``, run F3).
 
-2.1 Changes from release 1.0
+4.1 Changes from release 1.0
 ----------------------------
 
 The changes are listed in the following table with their reasons. The run
@@ -172,7 +425,7 @@ the top's ECO reads its        the ECO saw the ``axi_clk`` tree 10 ps early    h
 extraction back by corner      and left the crossing at 1.2 ps
 ============================== =============================================== ==============================================
 
-2.2 Results beside release 1.0
+4.2 Results beside release 1.0
 ------------------------------
 
 The figures of both releases are given in the following table, each from
@@ -192,11 +445,11 @@ partitions from the top's mean  -0.1 to +8.4 ps (slow)       -1.8 to +0.6 ps (sl
 ``clk`` insertion, slow / fast  313.9 / 182.9 ps             360.2 / 209.9 ps
 =============================== ============================ ============================
 
-2.3 Checks and results
+4.3 Checks and results
 ----------------------
 
 The checks of run F3 are given in the following table. The hand-off views
-are those of section 3.1, built from release 1.1's files, and the flat
+are those of section 5.1, built from release 1.1's files, and the flat
 timing record of the final layouts is
 ``runs/impairment_engine_flat_timing_fifth.txt``.
 
@@ -232,10 +485,10 @@ The record of run F3 is ``runs/signoff_make_third.txt``. CI ran on a clean
 clone of commit 32ba10e, which changes only documents, records and the
 tool notes after 96a0c3c, with an empty HOME, in 494 s.
 
-2.4 Not checked
+4.4 Not checked
 ---------------
 
-Everything listed in section 3.3 still holds for release 1.1 but its last
+Everything listed in section 5.3 still holds for release 1.1 but its last
 item, which the chained budgets close. In addition:
 
 * 2,654 of the 8,200 delay cells stand on paths that hold without them
@@ -244,7 +497,7 @@ item, which the chained budgets close. In addition:
   own constraints and, at the top, in flat timing, with the estimate that
   a path without its delay cells loses their delay and nothing else.
 
-3. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 of Headsail-IMP is the impairment engine ``impairment_engine``
@@ -258,7 +511,7 @@ project's own checks passed (``runs/signoff_make_second.txt``, run F2). The
 block is 218.592 by 438.480 um in ASAP7 and runs at 1.0 GHz, with an AXI
 clock of 500 MHz.
 
-3.1 Hand-off views
+5.1 Hand-off views
 ------------------
 
 The views are given in the following table. They are built from committed
@@ -286,7 +539,7 @@ block, and the lane pair's one budget set with its flat slacks at every
 instance. The flat timing record of the final layouts is
 ``runs/impairment_engine_flat_timing_fourth.txt``.
 
-3.2 Checks and results
+5.2 Checks and results
 ----------------------
 
 The checks of run F2 are given in the following table.
@@ -323,7 +576,7 @@ The record of run F2 is ``runs/signoff_make_second.txt``. CI ran on a
 clean clone of commit bdb4826, which adds the coverage check to CI and
 changes no design or flow file, with an empty HOME, in 512 s.
 
-3.3 Not checked
+5.3 Not checked
 ---------------
 
 The following were not checked, or were checked only in part:

@@ -526,6 +526,72 @@ they are estimates. n/a marks a figure that the stage does not give.
      - 0
      - 3612
      - 25,961
+   * - F6
+     - 3daba96
+     - lane_pair
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout, whole sign-off PASS against the release bars
+     - +27.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3439
+     - 20,920
+   * - F6
+     - 3daba96
+     - statistics
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout, whole sign-off PASS against the release bars
+     - +9.5
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 1939
+     - 12,014
+   * - F6
+     - 3daba96
+     - impairment_engine
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout, whole sign-off PASS against the release bars
+     - +62.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3612
+     - 25,961
+   * - M1
+     - d6cf157
+     - impairment_engine_eco
+     - make eco on K7's top: 97 spares connected, 313 nets routed again, 0 routing and antenna violations; whole sign-off in the patched copy with --record
+     - +62.6
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 3612
+     - 25,961
+   * - F7
+     - 7fccd14
+     - lane_pair (patched copy)
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout: release 1.3 rebuilt and its partitions PASS, the change made; the partitions' sign-off in the patched copy FAIL (bench, coverage, mutants, gate runs: the locked bench against the patched RTL), run stopped
+     - +27.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3439
+     - 20,920
+   * - G6
+     - cbd286c
+     - impairment_engine_eco
+     - the working build of M1 with the mended design patch: partitions in the patched copy, then the change, whole sign-off against the release bars
+     - G6_SETUP
+     - 0
+     - G6_HOLD
+     - 0
+     - 0
+     - 3612
+     - 25,961
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept
@@ -592,11 +658,18 @@ Record                                Decision
                                       sign-off extracts it
 ``spare_cells_first.rst``             runs K1 to K7: spare cells in every level, their
                                       reach and cost
+``signoff_make_fifth.txt``            ``make signoff`` of release 1.3 from a clean
+                                      checkout, against the release bars
+``eco_first.rst``                     run M1: the zero-seed rule of release 1.3.1 made
+                                      in metal from spare cells
+``signoff_make_sixth.txt``            ``make signoff`` of release 1.3.1 from a clean
+                                      checkout: release 1.3 and the change in metal
 ===================================== ======================================================
 
 Each routed level also has the excerpts of its sign-off reports
 (``NAME_signoff_first.txt``, ``NAME_signoff_third.txt``,
-``NAME_signoff_fourth.txt``), and the top has
+``NAME_signoff_fourth.txt``, ``NAME_signoff_fifth.txt``), the change in
+metal has ``impairment_engine_eco_signoff_first.txt``, and the top has
 the flat timing tables (``impairment_engine_flat_timing_first.txt``,
 ``impairment_engine_flat_timing_third.txt``, for release 1.0's layouts with
 every instance's budgets before and after the rebudget
@@ -616,4 +689,13 @@ above gives their sign-off runs G3 and G4 and the release runs F4 and F5.
 The layout runs K1 to K7 were made from the working tree between commits
 7b686bb and dce1c39, and their figures are in ``spare_cells_first.rst``;
 the table gives their sign-off runs G5. Run X1 compared the extractions of
-release 1.2's top, and made no layout.
+release 1.2's top, and made no layout. Run M1 was made from the working
+tree on K7's top before commit d6cf157 recorded its scripts, and its
+sign-off run in the patched
+copy is the G5 of the change (whole with --record, then its levels and
+power checks again once the partitions' runs had judged their GDS). The
+release runs F6 (release 1.3) and F7 (release 1.3.1, which rebuilt
+release 1.3 and signed its levels off too) ran side by side. F7 was
+stopped when the partitions' sign-off in the patched copy failed, and run
+G6 signed the change off in the working build after the fix (commit
+cbd286c); no clean release run of that commit was made.
