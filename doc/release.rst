@@ -76,12 +76,12 @@ Check                           Level            Result                         
 =============================== ================ ============================================ ======
 partitions in the patched copy, lane pair,       SIGNOFF PASS, 28 / 28 checks passed,         G6
 release bars                    statistics       nothing open
-the change, release bars        changed top      G6_VERDICT                                   G6
+the change, release bars        changed top      SIGNOFF PASS, 31 checks passed, nothing open G6
 frozen: base layers, placement, changed top      no cell, fill cell or pin added, removed or  G6
 pins, outline                                    moved
 equivalence with the patched    changed top      proved, register by register                 G6
 RTL's synthesis
-setup / hold, every corner      changed top      G6_TIMING                                    G6
+setup / hold, every corner      changed top      +62.6 ps setup (slow), +5.2 ps hold          G6
 patch proof                     patch            equivalent; a wrong patch not equivalent     M1
 lock, design, bench             patched copy     PASS, 11 runs of the patched bench           CI
 changed top's views             changed top      no port group stated less than flat          M1

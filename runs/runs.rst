@@ -585,9 +585,9 @@ they are estimates. n/a marks a figure that the stage does not give.
      - cbd286c
      - impairment_engine_eco
      - the working build of M1 with the mended design patch: partitions in the patched copy, then the change, whole sign-off against the release bars
-     - G6_SETUP
+     - +62.6
      - 0
-     - G6_HOLD
+     - +5.2
      - 0
      - 0
      - 3612
