@@ -9,7 +9,10 @@ label=$1
 log=$2
 shift 2
 simulator=${SIMULATOR:-poppy}
-seconds=${SIM_CHECK_SECONDS:-600}
+
+# The top's scan shift takes 440 to 500 s alone, and the release run puts it
+# beside a sign-off of 12 threads, so the limit is about three times that
+seconds=${SIM_CHECK_SECONDS:-1800}
 
 if ! command -v "$simulator" > /dev/null; then
     echo "$label FAIL: the simulator $simulator is not installed"
