@@ -53,45 +53,51 @@ run time                            2 min 30 s for ``make eco``
 1.2 Checks and results
 ----------------------
 
-Release 1.3.1 is not yet signed off by a clean release run. Its first
-clean run, F7 on commit 7fccd14, rebuilt release 1.3 with layouts equal to
-run F6's byte for byte, made the change (the same DEF as run M1) and signed
-release 1.3's partitions off against the release bars. It then signed the
-partitions off again in the change's patched copy, whose RTL the top's
-levels check asks for, and those runs failed their bench, coverage,
-mutant and gate-level checks::
-
-    fail run/test=reset_core: BENCH FAIL 1 errors, first: edge 18147: ID register reads 494d5002
-
-The partitions are tested by the top's testbench, and their design
-descriptions still named the locked bench, which expects the ID of
-release 1.3. F7 was stopped there. Commit cbd286c points all three design
-descriptions of the patched copy at the patched bench. On the working
-build of run M1, which has the same layouts, the partitions and then the
-change were signed off against the release bars in the patched copy (run
-G6). The following table gives the checks of the change.
+Release 1.3.1 is commit 338a64f. It was signed off by ``make signoff
+SIGNOFF_RELEASE=1`` on a clean checkout of that commit (run F8,
+``runs/signoff_make_sixth.txt``). The run rebuilt release 1.3 with routed
+DEF, GDS and netlists equal to run F6's byte for byte, signed its three
+levels off against the release bars, made the change on the top's routed
+database with the same DEF as run M1, signed the partitions off again in
+the change's patched copy, signed the change off in its own
+configuration, built and checked the changed top's views, and ran every
+own check. All 24 steps passed in 97 minutes. The following table gives
+the checks of the change.
 
 =============================== ================ ============================================ ======
 Check                           Level            Result                                       Run
 =============================== ================ ============================================ ======
-partitions in the patched copy, lane pair,       SIGNOFF PASS, 28 / 28 checks passed,         G6
+partitions in the patched copy, lane pair,       SIGNOFF PASS, 28 / 28 checks passed,         F8
 release bars                    statistics       nothing open
-the change, release bars        changed top      SIGNOFF PASS, 31 checks passed, nothing open G6
-frozen: base layers, placement, changed top      no cell, fill cell or pin added, removed or  G6
+the change, release bars        changed top      SIGNOFF PASS, 31 checks passed, nothing open F8
+frozen: base layers, placement, changed top      no cell, fill cell or pin added, removed or  F8
 pins, outline                                    moved
-equivalence with the patched    changed top      proved, register by register                 G6
+equivalence with the patched    changed top      proved, register by register                 F8
 RTL's synthesis
-setup / hold, every corner      changed top      +62.6 ps setup (slow), +5.2 ps hold          G6
-patch proof                     patch            equivalent; a wrong patch not equivalent     M1
+setup / hold, every corner      changed top      +62.6 ps setup (slow), +5.2 ps hold          F8
+patch proof                     patch            equivalent; a wrong patch failed it in M1    F8
+changed top's views             changed top      no port group stated less than flat          F8
+partitions' GDS                 both             equal to release 1.3's byte for byte         F8
 lock, design, bench             patched copy     PASS, 11 runs of the patched bench           CI
-changed top's views             changed top      no port group stated less than flat          M1
-partitions' GDS                 both             equal to release 1.3's byte for byte         F7
 =============================== ================ ============================================ ======
 
 The sign-off report of the change is
-``runs/impairment_engine_eco_signoff_first.txt``. A clean ``make signoff
-SIGNOFF_RELEASE=1`` of commit cbd286c or later, which makes the change and
-signs it off in one run from an empty build folder, has not been run.
+``runs/impairment_engine_eco_signoff_second.txt``. The change's first
+clean run, F7 on commit 7fccd14, failed where the partitions' sign-off in
+the patched copy ran their bench, coverage, mutant and gate-level checks::
+
+    fail run/test=reset_core: BENCH FAIL 1 errors, first: edge 18147: ID register reads 494d5002
+
+The partitions are tested by the top's testbench, and their design
+descriptions in the patched copy still named the locked bench, which
+expects the ID of release 1.3. Commit cbd286c points all three design
+descriptions of the patched copy at the patched bench, and run G6 then
+signed the change off in the working build
+(``runs/impairment_engine_eco_signoff_first.txt``) before run F8. The
+simulation checks' time-out was raised from 600 s to 1,800 s for run F8
+(commit 338a64f), because the release run puts the top's scan shift
+simulation beside a sign-off of 12 threads. That simulation took 571 s in
+run F8.
 
 1.3 Not checked
 ---------------
@@ -235,6 +241,10 @@ were then run again in the same checkout and build folder
 Every routed DEF of run F6 equals that of run K7, and the partitions' GDS
 equal those of run F7 byte for byte. CI ran on clean clones of commits
 7fccd14 (544 s) and cbd286c (699 s) with an empty HOME, 11 of 11 each.
+The release run F8 of release 1.3.1 (section 1.2) rebuilt release 1.3's
+layouts equal to run F6's byte for byte, and ran release 1.3's sign-off at
+every level and every own check on them in one run without a stop, all
+passing with the figures of the table above.
 
 2.4 Not checked
 ---------------

@@ -592,6 +592,50 @@ they are estimates. n/a marks a figure that the stage does not give.
      - 0
      - 3612
      - 25,961
+   * - F8
+     - 338a64f
+     - lane_pair
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout (release 1.3.1), whole sign-off PASS against the release bars, and PASS again in the patched copy
+     - +27.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3439
+     - 20,920
+   * - F8
+     - 338a64f
+     - statistics
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout (release 1.3.1), whole sign-off PASS against the release bars, and PASS again in the patched copy
+     - +9.5
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 1939
+     - 12,014
+   * - F8
+     - 338a64f
+     - impairment_engine
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout (release 1.3.1), release 1.3's top, whole sign-off PASS against the release bars
+     - +62.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3612
+     - 25,961
+   * - F8
+     - 338a64f
+     - impairment_engine_eco
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout (release 1.3.1), the change made by make eco and signed off in the patched copy, whole sign-off PASS against the release bars
+     - +62.6
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 3612
+     - 25,961
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept
@@ -669,7 +713,8 @@ Record                                Decision
 Each routed level also has the excerpts of its sign-off reports
 (``NAME_signoff_first.txt``, ``NAME_signoff_third.txt``,
 ``NAME_signoff_fourth.txt``, ``NAME_signoff_fifth.txt``), the change in
-metal has ``impairment_engine_eco_signoff_first.txt``, and the top has
+metal has ``impairment_engine_eco_signoff_first.txt`` (run G6) and
+``impairment_engine_eco_signoff_second.txt`` (run F8), and the top has
 the flat timing tables (``impairment_engine_flat_timing_first.txt``,
 ``impairment_engine_flat_timing_third.txt``, for release 1.0's layouts with
 every instance's budgets before and after the rebudget
@@ -698,4 +743,6 @@ release runs F6 (release 1.3) and F7 (release 1.3.1, which rebuilt
 release 1.3 and signed its levels off too) ran side by side. F7 was
 stopped when the partitions' sign-off in the patched copy failed, and run
 G6 signed the change off in the working build after the fix (commit
-cbd286c); no clean release run of that commit was made.
+cbd286c). The release run F8 (commit 338a64f, whose design, flow and
+patches are those of cbd286c) made release 1.3.1 from an empty build
+folder in one run, and its layouts equal F6's and M1's byte for byte.
