@@ -264,6 +264,10 @@ on the crossing margin, which the extraction closes. In addition:
 * Runs E1 to E21 of release 1.2 and the placement swap of release 1.1's
   tree record cannot be made again from the repository (their scripts
   were copies that were never committed).
+* The top's port classes keep 2,881 delay cells, over the aim of 2,000
+  and 165 more than in release 1.2, since 749 of the 1,088 north bits take
+  two cells where 549 did (``runs/delay_cells_second.rst``, run D3, made
+  after the release run). The cause of the growth was not traced.
 
 3. Release 1.2
 ==============

@@ -708,6 +708,8 @@ Record                                Decision
                                       in metal from spare cells
 ``signoff_make_sixth.txt``            ``make signoff`` of release 1.3.1 from a clean
                                       checkout: release 1.3 and the change in metal
+``delay_cells_second.rst``           run D3: release 1.3's delay cells by class, and the
+                                      north port's growth to 1,837 cells
 ===================================== ======================================================
 
 Each routed level also has the excerpts of its sign-off reports
