@@ -51,16 +51,27 @@ short without it. The north port takes 197 cells more. Of its 1,088 bits,
 749 take two cells and 339 one, against 549 and 539 in run H4. Lane pair 0
 lies 2.0 ps after the top's mean at the fast corner in the clock report
 (2.5 ps in run H4), so that offset alone does not explain the growth.
-Two changes of release 1.3 can account for it. The bus wires from the north
-port now pass the band groups of spare cells, and the flow's hold repair
-now reads the layout extracted as sign-off extracts it, in which the top's
-clock trunks arrive up to 5.8 ps later than in the router's own extraction
-(``extraction_first.rst``). Neither was traced bit by bit.
+The bits hold in flat timing by far more than they need: their median
+fast-corner hold slack is +36 ps with the cells and -8 ps without them, in
+both groups. Their cells serve lane pair 0's input minimum of the chained
+budgets, 34 ps after its clock mean (the plan, section 9.1), which one HB4
+(37.7 ps median) just covers. A bit whose wire or clock is
+a few ps short of it gets a second cell, mostly an HB1 behind an HB3
+(482 bits) or an HB2 (249), for 40.2 ps median. Small shifts of the clock
+offset or of the bus wires therefore move hundreds of bits between one
+and two cells. Two changes of release 1.3 shift them: the bus wires from
+the north port now pass the band groups of spare cells, and the flow's
+hold repair now reads the layout extracted as sign-off extracts it, in
+which the top's clock trunks arrive up to 5.8 ps later than in the
+router's own extraction (``extraction_first.rst``). Which of the two moved
+the 200 bits was not traced.
 
 3. Not checked
 ==============
 
-* The cause of the 200 more two-cell bits of the north port is not traced.
+* Which change of release 1.3 moved the 200 bits from one cell to two is
+  not traced, and the repair's choice of two small cells over one HB4 was
+  not tried otherwise.
 * No delay cell was removed and no layout was made. The classes rest on
   the estimate that a path without its delay cells loses their delay and
   nothing else.
