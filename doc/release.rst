@@ -257,10 +257,10 @@ on the crossing margin, which the extraction closes. In addition:
 * The distances from the logic to the spares are between cell centres.
   The top's bus bands lie up to 99 um from a logic spare, and are served
   by delay cells and buffers alone.
-* Only the top's extraction was compared with sign-off's net by net. The
-  partitions' extractions use the same script and rules, and their
-  sign-off figures agree with the flow's final figures within the table
-  of section 2.2.
+* The partitions' extractions were compared with sign-off's by their
+  totals on every clock net and on one signal net in 50, and agree
+  (``runs/extraction_first.rst``, section 7, on run F8's files after the
+  release), but their clock arrivals were not compared.
 * Runs E1 to E21 of release 1.2 and the placement swap of release 1.1's
   tree record cannot be made again from the repository (their scripts
   were copies that were never committed).

@@ -222,11 +222,32 @@ read::
 
 ``make signoff`` runs the target after the top's sign-off.
 
-7. Not compared
+7. The partitions
+=================
+
+The partitions' final SPEF files of the release run F8 were compared with
+sign-off's of the same run (slow and fast) after that run, by the first
+step of the target alone::
+
+    python3 scripts/extraction_compare.py build/LEVEL/route/final.spef \
+        build/signoff/LEVEL/parasitics/SS.spef --every 50 --output totals.txt
+
+Both files hold the same nets, and their totals agree on every clock net
+and on every net of the sample (one signal net in 50), at both corners,
+as the following lines of the slow corner show::
+
+    lane_pair:  extraction compare: nets 23197 and 23197, only in first 0, only in second 0
+    lane_pair:  extraction compare clock: nets 263; C absolute clknet_0_clk +0.000 fF (+0.00%); ...
+    statistics: extraction compare: nets 12924 and 12924, only in first 0, only in second 0
+    statistics: extraction compare clock: nets 186; C absolute clknet_0__257246370445_ +0.000 fF (+0.00%); ...
+
+8. Not compared
 ===============
 
-The partitions' extractions were not compared with sign-off's net by net.
-They run the same script on the same rules. Only the ``func`` mode was
+The partitions' clock arrivals were not compared, because the arrival
+step of the target reads the top with the partitions' views; their
+totals agree on every clock net and on a sample of one signal net in 50
+(459 and 255 nets). At the top, only the ``func`` mode was
 timed, and only the late arrivals of the rising edge were compared. The
 partition views of the first comparison were those of a later build than
 the release 1.2 top, which moves the arrival at the partitions' clock pins
