@@ -16,6 +16,7 @@ include tools/eco.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/derivative.mk
 include scripts/checks.mk
 include scripts/clock_checks.mk
 include scripts/extraction.mk
