@@ -21,9 +21,29 @@ the top level. The parameters are listed in the following table.
 =================== ============================ ===============================
 Parameter           Value                        Meaning
 =================== ============================ ===============================
-``FLOWS_PER_PORT``  256 (128 or 512 allowed)     flows per port
-``FLOW_BITS``       ``$clog2(FLOWS_PER_PORT)``   width of a flow index (8)
+``FLOWS_PER_PORT``  256 or 512 (128 allowed)     flows per port
+``FLOW_BITS``       ``$clog2(FLOWS_PER_PORT)``   width of a flow index
 =================== ============================ ===============================
+
+Two products are built from this specification. Release 1.3.1 has 256 flows
+per port, and the derivative ``impairment_engine_f512`` has 512. Software
+tells them apart by the ``FLOWS_PER_PORT`` register. Everything else in this
+specification holds for both, and their differences are given in the
+following table.
+
+=========================================== ================= =================
+Item                                        Release 1.3.1     Derivative
+=========================================== ================= =================
+``FLOWS_PER_PORT`` (register 0x00008)       256               512
+``FLOW_BITS``                               8                 9
+``desc_flow``                               ``[63:0]``        ``[71:0]``
+ID register (0x00000)                       0x494D5002        0x494D5002
+Flow-state initialization (section 5.5)     at most 264 slots at most 520 slots
+Aging walk with every free cycle            512 slots         1,024 slots
+Flow-state memories per port                one 256x34        two 256x34
+Counter memories per port                   one 256x128       two 256x128
+SRAM macros in the block                    28                44
+=========================================== ================= =================
 
 Times in this document are in nanoseconds unless a unit is given. Arithmetic
 on arrival and release times is modulo 2^48, and ``x[n:0]`` is the low n+1
