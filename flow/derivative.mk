@@ -18,7 +18,7 @@ F512_LEVELS   := lane_pair_f512 statistics_f512 impairment_engine_f512
 # release 1.3.1's patch and then the derivative's.
 f512-project:
 	@rm -rf $(F512_PROJECT) && mkdir -p $(F512_PROJECT)/bench $(F512_BUILD)
-	@cp -r Makefile rtl tb designs signoff constraints models model doc tests scripts flow tools eco derivative runs $(F512_PROJECT)/
+	@cp -r .ci Makefile rtl tb designs signoff constraints models model doc tests scripts flow tools eco derivative runs $(F512_PROJECT)/
 	@patch -s -p1 -d $(F512_PROJECT) < eco/zero_seed/rtl.patch
 	@patch -s -p1 -d $(F512_PROJECT) < eco/zero_seed/design.patch
 	@patch -s -p1 -d $(F512_PROJECT) < $(F512_PATCHES)/rtl.patch
