@@ -46,3 +46,20 @@ spare-cells:
 	status=$$?; cat $(OWN_CHECKS_DIR)/spare_cells.txt; exit $$status
 
 .PHONY: spare-cells
+
+# -----------------------------------------------------------------------------
+# Flow-state loop at placement
+# -----------------------------------------------------------------------------
+# The worst write and read paths of each port's flow-state loop in the placed
+# lane pair, at the slow corner with the placement's wire estimates
+LOOP_STAGE ?= 5_place
+LOOP_DIR   ?= build/lane_pair/place/state_loop
+
+state-loop: build/lane_pair/place/$(LOOP_STAGE).odb
+	@mkdir -p $(LOOP_DIR)
+	@$(call layout_environment,lane_pair) LOOP_STAGE=$(LOOP_STAGE) LOOP_DIR=$(LOOP_DIR) \
+	    $(call layout_run,lane_pair) -log $(LOOP_DIR)/state_loop.log scripts/state_loop.tcl > /dev/null 2>&1 \
+	    || { tail -n 5 $(LOOP_DIR)/state_loop.log; exit 1; }
+	@grep -h '^state loop: ' $(LOOP_DIR)/state_loop.log
+
+.PHONY: state-loop
