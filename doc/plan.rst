@@ -1097,3 +1097,239 @@ that a change is judged against them before it is written:
   routing.
 * A patch whose mapping ties a pin to a constant, or that needs a cell
   type that no spare group holds.
+
+15. Derivative at 512 flows per port
+====================================
+
+The derivative ``impairment_engine_f512`` is the engine of release 1.3.1
+sized for 512 flows per port, the largest figure that the specification
+accepts. Its function, pins and targets are the base's, except for what
+the interface specification's product table lists. Its levels are
+``lane_pair_f512`` (four instances), ``statistics_f512`` and
+``impairment_engine_f512``, each with its own sign-off configuration.
+
+15.1 Sources and build
+----------------------
+
+The RTL carries ``FLOWS_PER_PORT`` from the top into every unit, and the
+flow-state unit and the counter bank already bank their memories by flow
+bit 8 above 256 flows. The derivative's sources are the base's with two
+patches, applied by ``make f512-project`` to a copy of the project beside
+it: release 1.3.1's change (``eco/zero_seed``) and
+``derivative/f512/rtl.patch``, which sets the default of
+``FLOWS_PER_PORT`` to 512 in the three modules that the levels harden. The
+partitions are instantiated with no parameter override, as in the base.
+This keeps every base source byte for byte as releases 1.3 and 1.3.1 were
+built, so both rebuild unchanged, and the derivative's difference is one
+patch of three changed lines that is reviewed and tested on its own. A configuration
+package was not used, because it would have changed the base's RTL and the
+patch of release 1.3.1 with it.
+
+The copy keeps the base's module and level names, and its build folder is
+``build/f512``, so every derivative level builds in a folder of its own.
+Its bench is the locked bench with release 1.3.1's patch and the
+derivative's (section 15.11). Its layout settings
+(``derivative/f512/flow/LEVEL/settings.tcl``) replace the base's in the
+copy. The stage scripts are the base's, except for the five that the
+following table lists with their reason.
+
+============================== =============================================
+Script                         Reason
+============================== =============================================
+lane pair ``macros.tcl``       two flow-state memories a port (15.5)
+statistics ``floorplan.tcl``   width from the memory columns, height from
+                               the utilization, offset on the column (15.4)
+statistics ``macros.tcl``      sixteen counter memories, four to a row (15.5)
+statistics ``pins.tcl``        event pins moved inwards where statistics is
+                               shorter than the column (15.6)
+top ``macros.tcl``             statistics centred on the column (15.4)
+============================== =============================================
+
+15.2 First synthesis
+--------------------
+
+The first synthesis of the derivative (run V1) is compared with release
+1.3's (run F8) in the following table. The counts are synthesized cells,
+before scan, repair and spares.
+
+=================== ============ ============ ========= ==================
+Level               Base         Derivative   Change    Registers (base, derivative)
+=================== ============ ============ ========= ==================
+lane pair           15,639       15,794       +155      5,391, 5,414
+statistics          9,540        10,745       +1,205    2,876, 2,917
+top                 13,814       14,043       +229      4,754, 4,763
+block               85,910       87,964       +2,054    n/a
+=================== ============ ============ ========= ==================
+
+Statistics grows most, by the 128-bit select of each port's two counter
+memories (1,024 two-input selects) and the bank selects. The lane pair
+adds the 34-bit select of each port's flow-state memories and the ninth
+flow bit through its pipelines, and the top adds the ninth flow bit of
+eight descriptor ports. The macro area doubles in statistics and grows by
+750 um^2 in the lane pair, which sets the new outline.
+
+15.3 Memory organization and the flow-state loop
+------------------------------------------------
+
+A port's flow index f addresses row f[7:0] of memory f[8]. The memory port
+is shared by the packet read, the update write, initialization, AXI writes
+and the aging walk, as section 5.2 gives. The address, write enable and
+write data go to both memories, and each memory's chip enable is the
+access's enable with its own value of f[8]. The bank of a read is
+registered with it, and the read data of the two memories is selected by
+that register. The select therefore lies in the read cycle, after the
+memory's clock-to-output, and the update cycle, from the read register to
+the write pins, is the base's with a second load on each write-data net.
+
+The loop's worst paths on the placed lane pair (run V3, ``make
+state-loop``) are given in the following table. They are at the slow
+corner with ideal clocks, the placement's wire estimates and the
+memories' typical-only views, so they are estimates.
+
+=========================== ============= ============= =====================
+Path                        Port A (ps)   Port B (ps)   Budget
+=========================== ============= ============= =====================
+update, read register to    +101.1        +109.1        about 850 ps of logic
+memory write data                                       (section 9.2)
+read, memory clock to       +583.8        +571.4        about 700 ps of wire
+read register, with select                              and select
+=========================== ============= ============= =====================
+
+The update path is the 33-bit compare against the previous release and
+the write-data select, 814 ps to the memory's pin, with 13 ps of wire into
+the two memories. Initialization writes all 512 entries, one in each free
+cycle, so a port accepts its first descriptor at most 520 slots after it
+is valid. A walk that has every free cycle takes 1,024 slots (3.1 us),
+twice the base's, and a descriptor held by the gap rule waits about that
+long. Both stay far inside the 2^31 ns window that the walk keeps.
+
+Each counter bank has two 256x128 memories, chosen by flow bit 8 in the
+same way, with the read data selected by a register of the read cycle.
+The initial clear writes the same row of both memories in one cycle, so it
+takes 256 cycles as in the base, and the AXI slave still opens within 280
+``clk`` edges of the core reset's release.
+
+15.4 Outline and partition sizes
+--------------------------------
+
+The derivative's outline is derived from its first synthesis in the
+following table (areas in um^2). Statistics cannot span the column as in
+the base. Its sixteen memories stand four to a lane pair's row in four
+columns, so its core is as wide as an event strip of 8.64 um, four
+memories (16.72 um), two update channels (17.28 um) and the 2.16 um
+between the two ports' pairs, 112.08 um, rounded up to whole 0.432 um
+steps. The starting utilization then sets its height.
+
+=========================== ================ ================
+Item                        Lane pair        Statistics
+=========================== ================ ================
+synthesized cells           15,794           10,745
+cell area with scan flops   2,955.2          1,842.4
+macro area                  4,670.4          22,471.7
+starting utilization        54%              52%
+core (um)                   118.80 x 118.80  112.32 x 416.88
+utilization of that core    54.0%            51.9%
+die (um)                    120.960 x 120.960 114.480 x 419.040
+=========================== ================ ================
+
+The lane pair's core is square, against 1.3 times as wide as tall in the
+base, so that the die is about twice as tall as wide. Its 120.96 um edge
+holds the bus at two M5 tracks a bit (15.6). An aspect of 1.03 put a tap
+column under the loss-profile memory's pin band (15.5), and 1.00 clears it.
+Statistics is 84.24 um shorter than the column, and it stands 41.04 um
+from each end of it. The die is derived in the following table.
+
+=========================================== =========== ===========
+Item                                        Width (um)  Height (um)
+=========================================== =========== ===========
+top strip and core margin (west)            19.440
+lane pair column                            120.960     503.280
+channel between column and statistics       6.480
+statistics, centred on the column           114.480     419.040
+core margin (east), rounded up              1.296
+margins north and south of the column                   2 x 6.480
+die                                         262.656     516.240
+=========================================== =========== ===========
+
+The die is 262.656 um wide and 516.240 um tall (135,594 um^2), 1.97 times
+as tall as wide, against 218.592 x 438.480 um (95,848 um^2) in the base.
+The channels stay 6.48 um wide. The area east of the column beyond the
+ends of statistics, 41 um by 114 um at each end, holds rows of the top.
+
+15.5 Macro placement
+--------------------
+
+The lane pair keeps the base's delay tables at the east edge and the
+loss-profile memory against the west table's back, between the port
+halves. Each port's two flow-state memories stand in its half, west of the
+loss profiles, with their pins facing each other across a channel of
+12.67 um that holds the port's update logic. The west memory is mirrored
+for that. Both stand centred on an M5 strap, 21.6 um apart (the smallest
+whole number of strap pitches over a memory and a 10.8 um channel). The
+grid stage puts a tap on alternate rows every 24.948 um from the core's
+west edge, and a tap under a pin band's partial blockage is illegal, so
+the pair moves west by whole strap pitches until both its pin bands are
+clear. The memories of port A stand at x 10.26 and 31.86 um, y 71.28 um,
+and those of port B at the same x, y 8.64 um.
+
+In statistics, the four memories of ports 2k and 2k+1 stand in one row
+centred on lane pair k, and the rows of lane pairs 0 and 3 are kept inside
+the core. Each port's two memories face each other across its update
+channel, the west one mirrored, and the two ports' pairs stand back to
+back, port 2k+1 at the east edge. The rows are given in the following
+table, in statistics' coordinates.
+
+=========== ================= ================= ===============
+Lane pair   Lane pair centre  Row centre        Offset (um)
+=========== ================= ================= ===============
+0           401.76            374.64            -27.12
+1           274.32            273.12            -1.20
+2           146.88            145.68            -1.20
+3           19.44             44.16             +24.72
+=========== ================= ================= ===============
+
+15.6 Pins
+---------
+
+The lane pair's pins stand on the base's edges. The 1,088 bus pins take
+two M5 tracks a bit, 111.552 um from the first bit to the last on the
+120.96 um edge, with ``bus_out[i]`` exactly below ``bus_in[i]``, so the
+wires between stacked lane pairs stay straight. Each port's 26 event pins
+(valid, nine flow bits, 14 length bits, drop and reorder) leave the east
+edge above and below the delay tables, as in the base.
+
+Statistics' 208 event pins stand on its west edge at the height of the
+lane pairs' own pins. Lane pair 0's port A pins lie above statistics and
+lane pair 3's port B pins below it, so each of those two groups is moved
+inwards as one by whole 2.16 um steps (which keep the pins on their M4
+tracks), and those 52 links run about 38 um along the channel. Counter
+requests, the clock, reset and scan still reach statistics through the
+channel between lane pairs 1 and 2.
+
+15.7 Power grid and IR drop
+---------------------------
+
+The grid is the base's at every level. The static drop stays shared as 2%
+for the top and 1% for each partition (DV-3). Statistics' memory power
+doubles to 48 mW at 3 mW a memory, but its area grows 1.85 times, so its
+memory power per unit area rises by about 8%.
+
+15.8 Clocks and budgets
+-----------------------
+
+The clock structure and its aims are section 8.6's: every partition's
+mean clock arrival within 10 ps of the top's mean, and the top's insertion
+delay within 290 ps at the slow corner. The partitions' port budgets are
+the base's for the first full pass, chained as section 9.1 derives them,
+and flat timing of the routed top holds every instance to them. They are
+derived again from the derivative's flat arrivals where flat timing shows
+that they do not hold.
+
+15.9 Spare cells
+----------------
+
+The spare cells follow section 14 with the base's settings: general
+groups on a 30 um grid in the lane pair and a 50 um grid in statistics,
+wide groups over each port's flow-state update and the table-write
+landing registers in the lane pair, and over the counter update and the
+readout registers in statistics.
