@@ -88,7 +88,7 @@ signoff:
 CI_PLACEMENT       ?= place-lane_pair
 CI_PLACED_NETLIST  ?= build/lane_pair/place/lane_pair.v
 CI_FLOORPLAN_CHECK ?= check-floorplan
-CI_STEPS := bench-lane_pair+bench-statistics+bench-impairment_engine+bench-eco mutants \
+CI_STEPS := bench-lane_pair+bench-statistics+bench-impairment_engine+bench-eco+bench-f512 mutants \
             $(CI_PLACEMENT) equivalence-lane_pair \
             early-lane_pair+early-statistics+early-impairment_engine $(CI_FLOORPLAN_CHECK)
 
@@ -115,6 +115,10 @@ help:
 	@echo "eco                    the top's change in metal: patch, proof, spares, routing, GDS and patched copy"
 	@echo "signoff-eco, eco-views sign-off of the change in its patched copy; its views and their check"
 	@echo "bench-eco              lock, design and bench of the change in its patched copy, as CI runs them"
+	@echo "f512-TARGET            TARGET in the copy of the derivative at 512 flows per port (flow/derivative.mk)"
+	@echo "signoff-f512           the derivative's layout, sign-off of each level and its own checks"
+	@echo "bench-f512             lock, design, bench and coverage of the derivative, as CI runs them"
+	@echo "state-loop             worst write and read paths of the lane pair's flow-state loop at placement"
 	@echo "flat-timing            flat timing of the routed block, with every partition instance held to its budgets"
 	@echo "spare-cells            spare cells of every level, their reach, area and leakage"
 	@echo "extraction-compare     the top's extraction against sign-off's, net by net and at every clock sink"

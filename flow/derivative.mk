@@ -38,9 +38,12 @@ f512-%: f512-project
 # Sign-off
 # -----------------------------------------------------------------------------
 # These rules run in the copy, where the design descriptions, RTL and bench
-# are the derivative's
+# are the derivative's. SIGNOFF_RECORD=1 renews the copy's
+# runs/signoff.csv, which make f512-record brings back.
+SIGNOFF_RECORD ?=
 $(foreach level,$(F512_LEVELS),$(eval signoff-$(level): ; \
-    signoff run signoff/$(level).toml $$(if $$(SIGNOFF_RELEASE),--release) -j $$(SIGNOFF_THREADS) --out build/signoff/$(level)))
+    signoff run signoff/$(level).toml $$(if $$(SIGNOFF_RELEASE),--release) $$(if $$(SIGNOFF_RECORD),--record) \
+        -j $$(SIGNOFF_THREADS) --out build/signoff/$(level)))
 
 F512_SIGNOFF_STEPS := handoff signoff-lane_pair_f512+signoff-statistics_f512 \
                       signoff-impairment_engine_f512+scan-shift-lane_pair+scan-shift-statistics+scan-shift-impairment_engine \
@@ -50,9 +53,30 @@ F512_SIGNOFF_STEPS := handoff signoff-lane_pair_f512+signoff-statistics_f512 \
 signoff-f512: f512-project
 	@$(MAKE) --no-print-directory -C $(F512_PROJECT) signoff SIGNOFF_STEPS="$(F512_SIGNOFF_STEPS)"
 
-# Lock, design and bench of the derivative, as CI runs them
+f512-record:
+	@test -f $(F512_PROJECT)/runs/signoff.csv || { echo "no derivative copy: run make signoff-f512 first"; exit 1; }
+	@cp $(F512_PROJECT)/runs/signoff.csv runs/signoff.csv
+	@echo "runs/signoff.csv: the derivative copy's record"
+
+# Lock, design, bench and coverage of the derivative, as CI runs them
 bench-f512: f512-project
-	cd $(F512_PROJECT) && signoff run signoff/impairment_engine_f512.toml --only lock,design,bench \
+	cd $(F512_PROJECT) && signoff run signoff/impairment_engine_f512.toml --only lock,design,bench,coverage \
 	    --out build/signoff_only/impairment_engine_f512
 
-.PHONY: f512-project signoff-f512 bench-f512 $(addprefix signoff-,$(F512_LEVELS))
+.PHONY: f512-project signoff-f512 bench-f512 f512-pictures f512-record $(addprefix signoff-,$(F512_LEVELS))
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+# The routed levels of the last derivative build, from its copy, into this
+# project's doc/images with an f512_ prefix
+F512_PICTURES := lane_pair statistics impairment_engine
+
+f512-pictures:
+	@test -d $(F512_PROJECT) || { echo "no derivative copy: run make signoff-f512 first"; exit 1; }
+	@$(MAKE) --no-print-directory -C $(F512_PROJECT) $(addprefix picture-routed-,$(F512_PICTURES))
+	@mkdir -p doc/images
+	@for level in $(F512_PICTURES); do \
+	    cp $(F512_PROJECT)/doc/images/$${level}_routed.png doc/images/f512_$${level}_routed.png; \
+	    echo "picture of the derivative's $$level: doc/images/f512_$${level}_routed.png"; \
+	done
