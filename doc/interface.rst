@@ -183,7 +183,8 @@ bus pass-through                unaffected                                    un
 =============================== ============================================= ============================================
 
 After the core reset ends, the block loads the default seeds and clears every
-counter, one row per cycle. It is then ready (STATUS bit 8), and the AXI
+counter, one row of every counter memory per cycle, so in 256 cycles for
+every value of ``FLOWS_PER_PORT``. It is then ready (STATUS bit 8), and the AXI
 slave opens at most 280 ``clk`` edges after edge 1 of the release of
 ``rst_n``, for every value of ``FLOWS_PER_PORT``, provided that ``axi_rst_n``
 is high. From then on the slave takes AW, W and AR transfers as section 6.1
@@ -467,6 +468,10 @@ Order Condition                                                     Response
       (section 5.1)
 5     none of the above                                             OKAY
 ===== ============================================================= ========
+
+At 512 flows per port the flow-state and counter rows of section 6.2 name
+flows 0 to 511 only, so no request has a flow index of ``FLOWS_PER_PORT`` or
+more.
 
 The response codes are OKAY 00, SLVERR 10 and DECERR 11. An access refused by
 one of these rules changes nothing, and the read data of every error response
