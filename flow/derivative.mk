@@ -51,7 +51,7 @@ F512_SIGNOFF_STEPS := handoff signoff-lane_pair_f512+signoff-statistics_f512 \
                       slvt-share+utilization+channel-widths+ir-split+spare-cells extraction-compare
 
 signoff-f512: f512-project
-	@$(MAKE) --no-print-directory -C $(F512_PROJECT) signoff SIGNOFF_STEPS="$(F512_SIGNOFF_STEPS)"
+	@$(MAKE) --no-print-directory -C $(F512_PROJECT) signoff SIGNOFF_STEPS="$(F512_SIGNOFF_STEPS)" SIGNOFF_RUN_SUFFIX=_f512
 
 f512-record:
 	@test -f $(F512_PROJECT)/runs/signoff.csv || { echo "no derivative copy: run make signoff-f512 first"; exit 1; }

@@ -7,6 +7,10 @@
 OWN_CHECKS       := slvt-share utilization channel-widths ir-split
 OWN_CHECKS_BUILD ?= build
 OWN_CHECKS_DIR   ?= build/checks_own
+
+# The sign-off runs of the levels are build/signoff/LEVEL, or with this
+# ending (_f512 in the derivative's copy)
+SIGNOFF_RUN_SUFFIX ?=
 OWN_CHECKS_LEFS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                     $(foreach macro,fakeram7_256x34 fakeram7_128x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
 
@@ -18,7 +22,7 @@ own_check = mkdir -p $(OWN_CHECKS_DIR); \
 own_check_slvt-share     = $(call own_check,slvt_share,lane_pair statistics impairment_engine)
 own_check_utilization    = $(call own_check,utilization,--lefs "$(strip $(OWN_CHECKS_LEFS))" lane_pair statistics)
 own_check_channel-widths = $(call own_check,channel_widths,--top impairment_engine --partitions lane_pair statistics)
-own_check_ir-split       = $(call own_check,ir_split,)
+own_check_ir-split       = $(call own_check,ir_split,$(if $(SIGNOFF_RUN_SUFFIX),--run-suffix $(SIGNOFF_RUN_SUFFIX)))
 
 $(foreach check,$(OWN_CHECKS),$(eval $(check): ; @$$(own_check_$(check))))
 

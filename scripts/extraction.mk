@@ -8,7 +8,7 @@
 EXTRACTION_OUT          ?= build/extraction
 EXTRACTION_BUILD        ?= build
 EXTRACTION_FLOW_SPEF    ?= $(EXTRACTION_BUILD)/impairment_engine/final/impairment_engine.spef
-EXTRACTION_SIGNOFF_DIR  ?= $(EXTRACTION_BUILD)/signoff/impairment_engine/parasitics
+EXTRACTION_SIGNOFF_DIR  ?= $(EXTRACTION_BUILD)/signoff/impairment_engine$(SIGNOFF_RUN_SUFFIX)/parasitics
 EXTRACTION_SIGNOFF_SPEF ?= $(EXTRACTION_SIGNOFF_DIR)/SS.spef
 EXTRACTION_DATABASE     ?= $(EXTRACTION_BUILD)/impairment_engine/route/9_final.odb
 EXTRACTION_VIEWS        ?= $(foreach block,lane_pair statistics,$(block)=$(EXTRACTION_BUILD)/$(block)/views)

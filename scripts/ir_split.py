@@ -20,9 +20,9 @@ RAILS = ("VDD", "VSS")
 DROP = re.compile(r"^\s*(\d+(?:\.\d+)?)\s*%")
 
 
-def read_drops(build, level):
+def read_drops(build, level, suffix):
     """Drop per rail from the sign-off command's report of the level."""
-    path = Path(build) / "signoff" / level / "report.json"
+    path = Path(build) / "signoff" / f"{level}{suffix}" / "report.json"
     if not path.is_file():
         raise CheckError(f"{path} is missing")
     try:
@@ -65,15 +65,16 @@ def read_drops(build, level):
 def check():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
+    parser.add_argument("--run-suffix", default="", help="ending of the run folders' names (_f512)")
     arguments = parser.parse_args()
 
-    print(f"Static IR drop per rail from {arguments.build}/signoff/LEVEL/report.json, "
+    print(f"Static IR drop per rail from {arguments.build}/signoff/LEVEL{arguments.run_suffix}/report.json, "
           f"in percent of the supply")
     drops = {}
     misses = []
     for level, share in SHARE_PCT.items():
         try:
-            drops[level], note = read_drops(arguments.build, level)
+            drops[level], note = read_drops(arguments.build, level, arguments.run_suffix)
         except CheckError as error:
             misses.append(str(error))
             print(f"  {level:<32} no figures: {error}")
