@@ -29,6 +29,21 @@ impairment_engine_eco,setup_slack_ns,0.062645
 impairment_engine_eco,synth_cells,13947
 impairment_engine_eco,timed_endpoints,35224
 impairment_engine_eco,wire_length_um,205316
+impairment_engine_f512,bench_max_latency_cycles,10
+impairment_engine_f512,bench_min_port_mpps,333.3
+impairment_engine_f512,cell_area_um2,3516.24
+impairment_engine_f512,core_area_um2,133916
+impairment_engine_f512,die_area_um2,135594
+impairment_engine_f512,excepted_endpoints,8
+impairment_engine_f512,exceptions,4
+impairment_engine_f512,hold_slack_ns,0.00575
+impairment_engine_f512,max_delays_ns,1
+impairment_engine_f512,period_ns,1
+impairment_engine_f512,power_mw,320.069
+impairment_engine_f512,setup_slack_ns,0.077053
+impairment_engine_f512,synth_cells,14038
+impairment_engine_f512,timed_endpoints,35302
+impairment_engine_f512,wire_length_um,213854
 lane_pair,bench_max_latency_cycles,10
 lane_pair,bench_min_port_mpps,333.3
 lane_pair,cell_area_um2,3439.1
@@ -43,6 +58,20 @@ lane_pair,setup_slack_ns,0.027461
 lane_pair,synth_cells,15634
 lane_pair,timed_endpoints,25328
 lane_pair,wire_length_um,239511
+lane_pair_f512,bench_max_latency_cycles,10
+lane_pair_f512,bench_min_port_mpps,333.3
+lane_pair_f512,cell_area_um2,3515.6
+lane_pair_f512,core_area_um2,14113.4
+lane_pair_f512,die_area_um2,14631.3
+lane_pair_f512,excepted_endpoints,0
+lane_pair_f512,exceptions,2
+lane_pair_f512,hold_slack_ns,0.004417
+lane_pair_f512,period_ns,1
+lane_pair_f512,power_mw,51.9197
+lane_pair_f512,setup_slack_ns,0.015878
+lane_pair_f512,synth_cells,15787
+lane_pair_f512,timed_endpoints,25600
+lane_pair_f512,wire_length_um,280144
 statistics,bench_max_latency_cycles,10
 statistics,bench_min_port_mpps,333.3
 statistics,cell_area_um2,1938.67
@@ -57,3 +86,17 @@ statistics,setup_slack_ns,0.009499
 statistics,synth_cells,9532
 statistics,timed_endpoints,13954
 statistics,wire_length_um,188838
+statistics_f512,bench_max_latency_cycles,10
+statistics_f512,bench_min_port_mpps,333.3
+statistics_f512,cell_area_um2,2222.9
+statistics_f512,core_area_um2,46824
+statistics_f512,die_area_um2,47971.7
+statistics_f512,excepted_endpoints,0
+statistics_f512,exceptions,2
+statistics_f512,hold_slack_ns,0.004422
+statistics_f512,period_ns,1
+statistics_f512,power_mw,98.8975
+statistics_f512,setup_slack_ns,0.023915
+statistics_f512,synth_cells,10729
+statistics_f512,timed_endpoints,16324
+statistics_f512,wire_length_um,256239
