@@ -636,6 +636,105 @@ they are estimates. n/a marks a figure that the stage does not give.
      - 0
      - 3612
      - 25,961
+   * - V1
+     - 24ee2b9
+     - lane_pair_f512
+     - synthesis of the derivative
+     - -62 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2448
+     - 15,794
+   * - V1
+     - 24ee2b9
+     - statistics_f512
+     - synthesis of the derivative
+     - -66 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1173
+     - 10,745
+   * - V1
+     - 24ee2b9
+     - impairment_engine_f512
+     - synthesis of the derivative
+     - +3 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2167
+     - 14,043
+   * - V3
+     - e620e56
+     - lane_pair_f512
+     - placement (+18.5 ps), then routed to GDS and views; flow's figures
+     - +15.5
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - V3
+     - e620e56
+     - statistics_f512
+     - placement (+57.0 ps), then routed to GDS and views; flow's figures
+     - +22.7
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - V3
+     - e620e56
+     - impairment_engine_f512
+     - placement (-2.1 ps), then routed to GDS and views; flow's figures
+     - +32.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - V5
+     - 21ac9c2
+     - lane_pair_f512
+     - make signoff-f512 on V3's layouts, whole sign-off PASS
+     - +15.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 3516
+     - 21,651
+   * - V5
+     - 21ac9c2
+     - statistics_f512
+     - make signoff-f512 on V3's layouts, whole sign-off PASS
+     - +23.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 2223
+     - 14,832
+   * - V5
+     - 21ac9c2
+     - impairment_engine_f512
+     - make signoff-f512 on V3's layouts, whole sign-off PASS
+     - +77.1
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3516
+     - 24,790
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept
@@ -708,8 +807,11 @@ Record                                Decision
                                       in metal from spare cells
 ``signoff_make_sixth.txt``            ``make signoff`` of release 1.3.1 from a clean
                                       checkout: release 1.3 and the change in metal
-``delay_cells_second.rst``           run D3: release 1.3's delay cells by class, and the
+``delay_cells_second.rst``            run D3: release 1.3's delay cells by class, and the
                                       north port's growth to 1,837 cells
+``derivative_first.rst``              runs V1 to V5: the derivative's first synthesis,
+                                      floorplan and first full pass, signed off at every
+                                      level
 ===================================== ======================================================
 
 Each routed level also has the excerpts of its sign-off reports
@@ -748,3 +850,12 @@ G6 signed the change off in the working build after the fix (commit
 cbd286c). The release run F8 (commit 338a64f, whose design, flow and
 patches are those of cbd286c) made release 1.3.1 from an empty build
 folder in one run, and its layouts equal F6's and M1's byte for byte.
+
+The derivative's runs V1 to V5 were made in its copy of the project
+(``make f512-project``) at the commits given, and their records, with the
+failed layouts of run V2 and the stopped sign-off run V4, are in
+``derivative_first.rst``. V3's figures are the flow's own at the end of
+each level (hold at the fast corner). The derivative's sign-off logs are
+``LEVEL_f512_signoff_first.txt`` and its flat timing table
+``impairment_engine_f512_flat_timing_first.txt``.
+

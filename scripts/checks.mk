@@ -52,16 +52,19 @@ spare-cells:
 .PHONY: spare-cells
 
 # -----------------------------------------------------------------------------
-# Flow-state loop at placement
+# Flow-state loop
 # -----------------------------------------------------------------------------
-# The worst write and read paths of each port's flow-state loop in the placed
-# lane pair, at the slow corner with the placement's wire estimates
+# The worst write and read paths of each port's flow-state loop in the lane
+# pair at the slow corner: placed with the placement's wire estimates, or
+# routed (LOOP_STAGE=9_final) on the flow's extraction with the tree's delays
 LOOP_STAGE ?= 5_place
-LOOP_DIR   ?= build/lane_pair/place/state_loop
+LOOP_SPEF  ?= $(if $(filter 9_final,$(LOOP_STAGE)),build/lane_pair/route/final.spef)
+LOOP_DIR   ?= build/lane_pair/$(if $(LOOP_SPEF),route,place)/state_loop
 
-state-loop: build/lane_pair/place/$(LOOP_STAGE).odb
+state-loop: $(if $(LOOP_SPEF),build/lane_pair/route,build/lane_pair/place)/$(LOOP_STAGE).odb
 	@mkdir -p $(LOOP_DIR)
-	@$(call layout_environment,lane_pair) LOOP_STAGE=$(LOOP_STAGE) LOOP_DIR=$(LOOP_DIR) \
+	@$(call layout_environment,lane_pair) ROUTE_DIR=build/lane_pair/route LOOP_STAGE=$(LOOP_STAGE) \
+	    LOOP_SPEF=$(LOOP_SPEF) LOOP_DIR=$(LOOP_DIR) \
 	    $(call layout_run,lane_pair) -log $(LOOP_DIR)/state_loop.log scripts/state_loop.tcl > /dev/null 2>&1 \
 	    || { tail -n 5 $(LOOP_DIR)/state_loop.log; exit 1; }
 	@grep -h '^state loop: ' $(LOOP_DIR)/state_loop.log

@@ -1,12 +1,19 @@
 # =============================================================================
-# state_loop.tcl : flow-state loop slack of a placed lane pair
+# state_loop.tcl : flow-state loop slack of a lane pair
 # =============================================================================
 source $::env(FLOW_DIR)/common/design.tcl
 
 open_stage $::env(LOOP_STAGE) slow
 read_constraints
-set_wire_estimates
-estimate_parasitics -placement
+
+# A routed stage is timed on its extraction with the clock tree's delays
+if {[info exists ::env(LOOP_SPEF)] && $::env(LOOP_SPEF) ne ""} {
+    read_spef $::env(LOOP_SPEF)
+    set_propagated_clock [all_clocks]
+} else {
+    set_wire_estimates
+    estimate_parasitics -placement
+}
 
 # -----------------------------------------------------------------------------
 # Write and read paths of each port
