@@ -543,3 +543,160 @@ made in the plan and, where it says so, in the flow before run K6.
        levels, a change that differs between lane pair instances).
      - None: stated as limits (section 14.7).
      - None.
+
+7. Review of the derivative at 512 flows per port
+=================================================
+
+The derivative's plan (the plan, section 15) was read twice for faults.
+The first reading, of its first figures, found DV-1 to DV-3 before its
+first synthesis. The second was by a reader who had no part in it and had
+the requirements and the plan alone, after the first synthesis and
+placement (runs V1 to V3) and before the first full pass. That reader
+worked the state loop with the memory select at the slow corner,
+back-to-back packets of flows 255 and 256, a counter readout of flow 511,
+writes during the 512-entry walk, the bus pins at the narrower edge, IR
+drop over statistics' sixteen memories and the event links' crossing of
+the channel. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - DV-1
+     - high
+     - Sized from its area alone, statistics at the column's full height
+       fits five memory rows, so sixteen memories need four columns and
+       leave about 25 um for its two update channels and event strip,
+       against 35 to 42 um in the base. Widened to fit, its utilization
+       falls to about 44% against 52%.
+     - Statistics' width is set by its four memory columns and its height
+       by the starting utilization, centred on the column (plan 15.4).
+     - ``make utilization`` and ``make channel-widths`` of run V4.
+   * - DV-2
+     - medium
+     - With no outline in the derivative's top limits, a layout that moved
+       the die by 15 um would still pass every level.
+     - The outline is fixed at the derivative's RTL freeze and held by a
+       goal on ``die_area_um2`` in its top configuration (plan 15.12).
+     - The top's goals check.
+   * - DV-3
+     - low
+     - The first plan shared the drop as 1.5% and 1.5%, because statistics'
+       memory power doubles, but its current density barely changes.
+     - The base's split of 2% for the top and 1% for each partition stands.
+     - Each level's ``ir`` check and ``make ir-split`` of run V4.
+   * - DV-4
+     - medium
+     - Taps every 24.948 um from the core's west edge put a column at
+       x 99.79 um, inside the east delay table's pin band when that table
+       stands flush with the core's east edge.
+     - None needed in the flow. Taps of a row piece that starts beside a
+       memory follow that piece, and the placement's legality check fails
+       on any tap under a band. It did so in run V2 (37 taps under the
+       loss profiles' and a flow-state memory's bands), and the placement
+       script now moves the flow-state pair clear and stops on the loss
+       profiles' band (plan 15.5).
+     - The placement check of runs V2 and V3.
+   * - DV-5
+     - medium
+     - The 52 event links that run about 38 um along the channel meet a
+       budget with no margin: the lane pair's outputs may change until
+       280 ps and statistics' inputs take them until 320 ps, which leaves
+       10 ps of channel wire where these links have seven times the
+       length.
+     - Flat timing holds every instance to its windows, so it judges these
+       links on their extracted wires. A budget of their own for
+       statistics' moved inputs follows if they miss.
+     - Flat timing of run V5.
+   * - DV-6
+     - medium
+     - The lane pair's macro power rises from 10.5 to 13.5 mW while its
+       area grows by 10%, and the base was near its 1% share. Each port's
+       two flow-state memories now face one channel with their clock
+       buffers and the update logic.
+     - The grid is kept, and the drop is measured before the outline is
+       fixed.
+     - The ``ir`` check of ``lane_pair_f512`` in run V5 and ``make
+       ir-split``.
+   * - DV-7
+     - low
+     - The statistics and top drop was argued from average density alone,
+       with no base figure for statistics.
+     - The base figures are in the release record (0.66% statistics,
+       1.10% top), and the derivative's are measured.
+     - The ``ir`` checks of run V5 and ``make ir-split``.
+   * - DV-8
+     - low
+     - The loop's placed slack of 101 ps has ideal clocks. Routed, the
+       base's update paths kept 21 to 53 ps, so the derivative's margin is
+       likely near that, too little for a change in metal to the loop.
+     - The routed figure is the one that counts, and the loop is listed as
+       a limit of changes in metal as in the base (plan 14.7).
+     - The lane pair's sign-off timing of run V5.
+   * - DV-9
+     - low
+     - Flows 44 and 300 share row 44. A compare on the row alone would drop
+       a clear of flow 300 against an event of flow 44, or skip entry 300
+       in the walk.
+     - None needed: every collision compare (walk skip, AXI merge, counter
+       clear) is on the full flow index.
+     - ``upper_flows`` (row twins back to back, writes and clears beside a
+       busy twin); a merge compare cut to eight bits fails it.
+   * - DV-10
+     - low
+     - The plan gave the pin widths only at 256 flows, and not what an
+       access to flow 512 or above returns.
+     - The plan lists the pins that widen (15.6). The interface
+       specification states that its maps name flows 0 to 511 only at 512
+       flows, since the address of flow 512 is the next port's flow 0.
+     - ``axi_map`` and ``upper_flows``.
+   * - DV-11
+     - low
+     - Initialization of 512 entries takes about 1,536 cycles, twice the
+       base's, so a port's first descriptor and its flow-state writes wait
+       that long after reset.
+     - None. Writing both memories in one cycle would change a base module
+       that releases 1.3 and 1.3.1 share. The interface specification
+       gives 520 slots for the derivative.
+     - ``upper_flows``, first descriptor of every port within 520 slots.
+   * - DV-12
+     - low
+     - The column is 84.24 um taller than statistics, 39 steps of 2.16 um,
+       so statistics cannot stand 41.04 um from both ends.
+     - The plan gives 41.04 um (south) and 43.20 um (north).
+     - Plan 15.4.
+   * - DV-13
+     - low
+     - The sum of statistics' width was given as 112.08 um, where its parts
+       add to 112.24 um.
+     - Corrected; the die is unchanged.
+     - Plan 15.4.
+   * - DV-14
+     - low
+     - The lane pair's core of 118.80 x 118.80 um is at 54.03%, 8 um^2
+       short of 54%.
+     - Stated; ``make utilization`` reads the placed figure.
+     - ``make utilization`` of run V5.
+   * - DV-15
+     - low
+     - The plan named a bench section that it did not hold, a finding
+       (DV-3) that it did not define, and a pin band that its macro
+       section did not describe.
+     - The bench is section 15.10, DV-3 is named as this review's, and
+       15.5 describes the band.
+     - Plan 15.
+
+The reader also worked the following and found them sound: the macro
+areas (4,670.4 and 22,471.7 um^2), statistics' height and the die (1.97 to
+1), the flow-state pair's spacing and grid, the counter rows' grid and
+tap clearance, the loop's cycles (read at R, write at R+2, next read at
+R+3) with the select in the read cycle, a readout of flow 511 from memory
+1 row 255, the counter clear in 256 cycles, the walk of 3.07 us against
+the 2^31 ns window, the bus pins (two M5 tracks a bit, 111.552 um, 44% of
+the edge's tracks) and budgets between lane pairs, and the channel's
+tracks for the moved event links.

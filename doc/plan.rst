@@ -1128,7 +1128,7 @@ patch of release 1.3.1 with it.
 The copy keeps the base's module and level names, and its build folder is
 ``build/f512``, so every derivative level builds in a folder of its own.
 Its bench is the locked bench with release 1.3.1's patch and the
-derivative's (section 15.11). Its layout settings
+derivative's (section 15.10). Its layout settings
 (``derivative/f512/flow/LEVEL/settings.tcl``) replace the base's in the
 copy. The stage scripts are the base's, except for the five that the
 following table lists with their reason.
@@ -1197,7 +1197,12 @@ read register, with select                              and select
 
 The update path is the 33-bit compare against the previous release and
 the write-data select, 814 ps to the memory's pin, with 13 ps of wire into
-the two memories. Initialization writes all 512 entries, one in each free
+the two memories. On the routed lane pair (run V5's layout, the flow's
+extraction, which equals sign-off's, and the tree's delays) the update
+paths keep +68.3 and +72.5 ps and the read paths +553.1 and +546.7 ps.
+These routed figures are the ones that count. A spare gate and its wires
+cost 30 to 90 ps, so the loop stays among the limits of a change in metal
+(section 14.7). Initialization writes all 512 entries, one in each free
 cycle, so a port accepts its first descriptor at most 520 slots after it
 is valid. A walk that has every free cycle takes 1,024 slots (3.1 us),
 twice the base's, and a descriptor held by the gap rule waits about that
@@ -1216,28 +1221,31 @@ The derivative's outline is derived from its first synthesis in the
 following table (areas in um^2). Statistics cannot span the column as in
 the base. Its sixteen memories stand four to a lane pair's row in four
 columns, so its core is as wide as an event strip of 8.64 um, four
-memories (16.72 um), two update channels (17.28 um) and the 2.16 um
-between the two ports' pairs, 112.08 um, rounded up to whole 0.432 um
+memories of 16.72 um, two update channels of 17.28 um each and the 2.16 um
+between the two ports' pairs, 112.24 um, rounded up to whole 0.432 um
 steps. The starting utilization then sets its height.
 
-=========================== ================ ================
-Item                        Lane pair        Statistics
-=========================== ================ ================
-synthesized cells           15,794           10,745
-cell area with scan flops   2,955.2          1,842.4
-macro area                  4,670.4          22,471.7
-starting utilization        54%              52%
-core (um)                   118.80 x 118.80  112.32 x 416.88
-utilization of that core    54.0%            51.9%
-die (um)                    120.960 x 120.960 114.480 x 419.040
-=========================== ================ ================
+=========================== ================== ==================
+Item                        Lane pair          Statistics
+=========================== ================== ==================
+synthesized cells           15,794             10,745
+cell area with scan flops   2,955.2            1,842.4
+macro area                  4,670.4            22,471.7
+starting utilization        54%                52%
+core (um)                   118.80 x 118.80    112.32 x 416.88
+utilization of that core    54.0%              51.9%
+die (um)                    120.960 x 120.960  114.480 x 419.040
+=========================== ================== ==================
 
 The lane pair's core is square, against 1.3 times as wide as tall in the
 base, so that the die is about twice as tall as wide. Its 120.96 um edge
-holds the bus at two M5 tracks a bit (15.6). An aspect of 1.03 put a tap
-column under the loss-profile memory's pin band (15.5), and 1.00 clears it.
-Statistics is 84.24 um shorter than the column, and it stands 41.04 um
-from each end of it. The die is derived in the following table.
+holds the bus at two M5 tracks a bit (15.6). At an aspect of 1.03 a tap
+column of the grid stage lay under the loss-profile memory's pin band
+(15.5), which the placement cannot legalize, and 1.00 clears it. The
+placed lane pair is at 54.03%, 8 um^2 of core short of 54%. Statistics is
+84.24 um shorter than the column, which does not split into equal whole
+2.16 um steps, so it stands 41.04 um from the column's south end and
+43.20 um from its north end. The die is derived in the following table.
 
 =========================================== =========== ===========
 Item                                        Width (um)  Height (um)
@@ -1253,8 +1261,9 @@ die                                         262.656     516.240
 
 The die is 262.656 um wide and 516.240 um tall (135,594 um^2), 1.97 times
 as tall as wide, against 218.592 x 438.480 um (95,848 um^2) in the base.
-The channels stay 6.48 um wide. The area east of the column beyond the
-ends of statistics, 41 um by 114 um at each end, holds rows of the top.
+The channels stay 6.48 um wide. The areas east of the column beyond the
+ends of statistics, 114 um wide and 41 and 43 um tall, hold rows of the
+top and little logic, about 7% of the die.
 
 15.5 Macro placement
 --------------------
@@ -1269,7 +1278,9 @@ whole number of strap pitches over a memory and a 10.8 um channel). The
 grid stage puts a tap on alternate rows every 24.948 um from the core's
 west edge, and a tap under a pin band's partial blockage is illegal, so
 the pair moves west by whole strap pitches until both its pin bands are
-clear. The memories of port A stand at x 10.26 and 31.86 um, y 71.28 um,
+clear, and the script stops if the loss-profile memory's band is not.
+Taps of a row piece that starts beside a memory follow that piece, so the
+placement's legality check remains the check of every band. The memories of port A stand at x 10.26 and 31.86 um, y 71.28 um,
 and those of port B at the same x, y 8.64 um.
 
 In statistics, the four memories of ports 2k and 2k+1 stand in one row
@@ -1298,11 +1309,26 @@ wires between stacked lane pairs stay straight. Each port's 26 event pins
 (valid, nine flow bits, 14 length bits, drop and reorder) leave the east
 edge above and below the delay tables, as in the base.
 
+The pins whose width follows the flow index are given in the following
+table, in bits. Every other pin is the base's.
+
+================================== ================ ============
+Pins                               Base             Derivative
+================================== ================ ============
+top ``desc_flow``                  64               72
+lane pair ``acc_flow``             16               18
+lane pair ``evt_flow``             16               18
+lane pair ``tw_addr``              9, bit 8 unread  9
+statistics ``evt_flow``            64               72
+statistics ``cnt_req_flow``        8                9
+================================== ================ ============
+
 Statistics' 208 event pins stand on its west edge at the height of the
 lane pairs' own pins. Lane pair 0's port A pins lie above statistics and
 lane pair 3's port B pins below it, so each of those two groups is moved
 inwards as one by whole 2.16 um steps (which keep the pins on their M4
-tracks), and those 52 links run about 38 um along the channel. Counter
+tracks), and those 52 links run about 38 um along the channel, to which
+no budget of section 9.1 gave room (15.8). Counter
 requests, the clock, reset and scan still reach statistics through the
 channel between lane pairs 1 and 2.
 
@@ -1310,7 +1336,8 @@ channel between lane pairs 1 and 2.
 ---------------------------
 
 The grid is the base's at every level. The static drop stays shared as 2%
-for the top and 1% for each partition (DV-3). Statistics' memory power
+for the top and 1% for each partition (design review, finding DV-3).
+Statistics' memory power
 doubles to 48 mW at 3 mW a memory, but its area grows 1.85 times, so its
 memory power per unit area rises by about 8%.
 
@@ -1333,3 +1360,83 @@ groups on a 30 um grid in the lane pair and a 50 um grid in statistics,
 wide groups over each port's flow-state update and the table-write
 landing registers in the lane pair, and over the counter update and the
 readout registers in statistics.
+
+15.10 Testbench
+---------------
+
+The derivative's bench is the locked bench with release 1.3.1's patch and
+``derivative/f512/bench.patch``, applied to a copy in the derivative's
+``bench/``. The patch sizes the bench for 512 flows (``FLOW_BITS`` of 9,
+the workload's flows over all 512, counter probes over nine bits) and
+scales the waits of the ``arrival`` and ``aging`` runs to the walk of 1,024
+slots, whose arrival gaps would otherwise reach 2^31 ns within one walk
+and hold descriptors as section 5.5 requires. Every check of the locked
+bench runs unchanged. One run is added, ``upper_flows``, because the bench
+takes twelve runs at most. It is listed in the following table.
+
+=========================================== ==================================
+Case                                        Checks
+=========================================== ==================================
+``FLOWS_PER_PORT`` register                 reads 512
+initialization                              every entry of every port, first
+                                            descriptor within 520 slots
+flows 255 and 256 back to back, row twins   verdicts against the model, with
+(f and f + 256), one flow above 255         the loss state toggled per packet
+flow-state writes beside a busy row twin    outcome of section 7
+aging and gap walks                         every flow after 2^32 ns of
+                                            arrivals and after a gap rebuild
+counters of flows 0, 255, 256 and 511       readout, clear of 256 and 511
+                                            with their twins unchanged
+=========================================== ==================================
+
+A flow index of 512 cannot be named in the flow-state or counter map, so
+no refusal is tested. Faults planted in the memory select, the AXI merge
+compare, the initialization's address, the walk's address, the walk of
+the upper entries and the counter clear each fail the bench, and four of
+them fail only ``upper_flows``.
+
+15.11 Cost
+----------
+
+The cost of the derivative beside release 1.3 is given in the following
+table, from the sign-off runs V5 and F8 and the spare cell check. Power is
+on the workload at the typical corner, with the memories at the
+specification's 3 and 1.5 mW, so it is an estimate. Leakage is Liberty's,
+from the same runs.
+
+=================================== ================ ================
+Item                                Release 1.3      Derivative
+=================================== ================ ================
+memory macros                       28               44
+die (um)                            218.592 x        262.656 x
+                                    438.480          516.240
+die area (um^2)                     95,848           135,594
+placed cells, without spares        117,880          122,335
+spare cells                         3,775            3,891
+placed cells, with spares           121,655          126,226
+power on the workload (mW)          234.6            320.1
+partitions' share of it (mW)        220.4            306.6
+leakage of the block (mW)           3.79             5.90
+=================================== ================ ================
+
+The die grows by 41%, nearly all of it the sixteen new memories and the
+wider statistics. The placed cells grow by 4%, the selects of section
+15.2 and the repair of the longer wires. Power grows by 85.5 mW (36%), of
+which 81.1 mW is the memories' own power in the partitions' runs. The spare cells follow the rules of section 14 on
+the new areas: 491 a lane pair (578), 694 in statistics (462) and 1,233
+at the top (1,001).
+
+15.12 RTL freeze and outline
+----------------------------
+
+The derivative's RTL is frozen with its first full pass (run V5), which
+signed off every level and needed no change of RTL. Its sources are
+``rtl/`` with ``eco/zero_seed/rtl.patch`` and ``derivative/f512/rtl.patch``
+as of commit 21ac9c2. A later change to them needs a reason from a report,
+a review finding or a failing test, and is listed in ``runs/``.
+
+The outline is fixed at 262.656 um wide and 516.240 um tall (135,594
+um^2), as section 15.4 derives it. The derivative's top configuration
+holds it as a goal on ``die_area_um2``, which the locked limits take
+when the specification adds it.
+
