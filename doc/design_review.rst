@@ -610,8 +610,9 @@ the channel. The findings are listed in the following table.
        10 ps of channel wire where these links have seven times the
        length.
      - Flat timing holds every instance to its windows, so it judges these
-       links on their extracted wires. A budget of their own for
-       statistics' moved inputs follows if they miss.
+       links on their extracted wires. In run V5 statistics' event inputs
+       arrive by 219.1 ps, 101 ps inside the window, so they need no
+       budget of their own.
      - Flat timing of run V5.
    * - DV-6
      - medium
@@ -619,8 +620,8 @@ the channel. The findings are listed in the following table.
        area grows by 10%, and the base was near its 1% share. Each port's
        two flow-state memories now face one channel with their clock
        buffers and the update logic.
-     - The grid is kept, and the drop is measured before the outline is
-       fixed.
+     - The grid is kept, and the drop was measured before the outline was
+       fixed: 0.62% on VDD and 0.51% on VSS in run V5.
      - The ``ir`` check of ``lane_pair_f512`` in run V5 and ``make
        ir-split``.
    * - DV-7
@@ -635,9 +636,11 @@ the channel. The findings are listed in the following table.
      - The loop's placed slack of 101 ps has ideal clocks. Routed, the
        base's update paths kept 21 to 53 ps, so the derivative's margin is
        likely near that, too little for a change in metal to the loop.
-     - The routed figure is the one that counts, and the loop is listed as
-       a limit of changes in metal as in the base (plan 14.7).
-     - The lane pair's sign-off timing of run V5.
+     - The routed figure is the one that counts (+68.3 and +72.5 ps on run
+       V5's layout), and the loop stays a limit of changes in metal
+       (plan 14.7).
+     - ``make state-loop LOOP_STAGE=9_final`` on run V5's layout, and the
+       lane pair's sign-off timing.
    * - DV-9
      - low
      - Flows 44 and 300 share row 44. A compare on the row alone would drop
