@@ -793,3 +793,41 @@ be read more often than that.
 Arrival times of a port must not decrease. After a port has been idle for
 2^31 ns (about 2.1 s) or more, its next descriptor is held for about one
 aging walk (1.5 us at 256 flows) before it is accepted.
+
+14. Derivative at 512 flows per port
+====================================
+
+The derivative ``impairment_engine_f512`` is the same block built with
+``FLOWS_PER_PORT = 512``. Everything in these notes holds for it except
+what the following table lists. Its figures come from its first full pass
+(run V5), in which every level signed off. It is not released yet, and
+its figures can move in closure, though not its outline or pins'
+functions.
+
+=============================== ============================= =============================
+Item                            Release 1.3.1                 Derivative
+=============================== ============================= =============================
+outline (um)                    218.592 x 438.480             262.656 x 516.240, fixed
+memory macros                   28                            44
+west pins (M4)                  1,563                         1,571 (``desc_flow`` is 72 bits)
+bus pins (M5, 96 nm pitch)      x 28.992 to 140.544 um        x 24.144 to 135.696 um
+M8 and M9 supply straps         43 + 44 and 11 + 11           51 + 51 and 13 + 13
+power on the workload           234.6 mW                      320.1 mW (estimate)
+static IR drop, top and worst   1.10% + 0.67%, sum 1.76%      1.25% + 0.51% (VSS), sum 1.76%
+partition
+``clk`` insertion delay, slow   275.0 ps                      284.1 ps
+=============================== ============================= =============================
+
+The derivative's cells keep the base's names (``impairment_engine``,
+``lane_pair`` and ``statistics``), so a chip takes one product or the
+other, not both. The interface specification's product table gives the
+register values, initialization and walk times that software sees: the
+``FLOWS_PER_PORT`` register reads 512, a port's first descriptor is
+accepted up to 520 slots after it is valid, and a descriptor held by an
+arrival gap waits about one walk of 3.1 us. The partitions keep release
+1.3's port budgets, and the derivative's flat timing found every
+instance inside them. Its hand-off views are built by ``make
+signoff-f512`` in the derivative's copy (``build/f512``). Their timing
+views state ``bus_out``'s earliest change at the slow corner up to 1.75 ps
+later than flat timing finds it, so hold at the south edge must be
+checked with 2 ps of margin until closure corrects the view.
