@@ -670,7 +670,7 @@ they are estimates. n/a marks a figure that the stage does not give.
      - 2167
      - 14,043
    * - V3
-     - e620e56
+     - 86dd40c
      - lane_pair_f512
      - placement (+18.5 ps), then routed to GDS and views; flow's figures
      - +15.5
@@ -681,7 +681,7 @@ they are estimates. n/a marks a figure that the stage does not give.
      - n/a
      - n/a
    * - V3
-     - e620e56
+     - 86dd40c
      - statistics_f512
      - placement (+57.0 ps), then routed to GDS and views; flow's figures
      - +22.7
@@ -692,7 +692,7 @@ they are estimates. n/a marks a figure that the stage does not give.
      - n/a
      - n/a
    * - V3
-     - e620e56
+     - 86dd40c
      - impairment_engine_f512
      - placement (-2.1 ps), then routed to GDS and views; flow's figures
      - +32.8
