@@ -206,3 +206,15 @@ bench's ``arrival`` and ``aging`` runs wait and step in proportion to the
 flow count, so their stimulus differs from the locked bench's while their
 checks do not. The seed of the merge-collision part of ``upper_flows`` is
 the one that sign-off uses, and no other seed was tried.
+
+7. Releases 1.3 and 1.3.1 and CI
+================================
+
+The derivative changes no base source. From a clean clone of commit
+bed03e0, ``make handoff`` and ``make eco`` rebuilt release 1.3 and release
+1.3.1's change with every routed DEF, GDS and netlist, and the change's
+synthesized netlist, equal byte for byte to run F8's (13 files compared).
+The sign-off of releases 1.3 and 1.3.1 was not run again. CI (``.ci/run``
+with an empty HOME and the lock beside the clone) passed 12 of 12 steps in
+710 s on that commit, with ``bench-f512`` (lock, design, bench and
+coverage of the derivative) in 255 s beside the base's benches.
