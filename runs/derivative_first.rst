@@ -218,3 +218,8 @@ The sign-off of releases 1.3 and 1.3.1 was not run again. CI (``.ci/run``
 with an empty HOME and the lock beside the clone) passed 12 of 12 steps in
 710 s on that commit, with ``bench-f512`` (lock, design, bench and
 coverage of the derivative) in 255 s beside the base's benches.
+
+From a clean clone of commit bed03e0 with an empty build folder, ``make
+-j3 f512-handoff`` rebuilt the derivative's three levels in 7 min 12 s
+with every routed DEF, GDS and netlist equal to run V5's byte for byte (9
+files compared), so V5's layouts come from the committed files alone.
