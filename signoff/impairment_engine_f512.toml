@@ -18,7 +18,7 @@ gds   = "build/impairment_engine/final/impairment_engine.gds"
 # Outline
 # -----------------------------------------------------------------------------
 # Fixed at the derivative's RTL freeze: 262.656 x 516.240 um. The locked
-# limits take this goal when the specification's next issue adds it.
+# limits take this goal when the specification adds it.
 [[goal]]
 figure = "die_area_um2"
 min    = 135593
