@@ -198,10 +198,10 @@ mutants             lane pair 96 (reset value of ``walk_index``, bit 6)     mask
 =================== ======================================================= ==================================
 
 The derivative's partitions keep release 1.3's port budgets, and flat
-timing found every instance inside them. Delay cells were not classified
-(``make delay-cells`` was not run on the derivative), the clock network
-power was not measured (``make clock-power``), and every figure through the
-memories rests on their typical-only models, so it is an estimate. The
+timing found every instance inside them. The top's port classes hold
+2,328 delay cells, over the aim of 2,000 (section 8). The clock network
+power was not measured (``make clock-power``), and every figure through
+the memories rests on their typical-only models, so it is an estimate. The
 bench's ``arrival`` and ``aging`` runs wait and step in proportion to the
 flow count, so their stimulus differs from the locked bench's while their
 checks do not. The seed of the merge-collision part of ``upper_flows`` is
@@ -223,3 +223,43 @@ From a clean clone of commit bed03e0 with an empty build folder, ``make
 -j3 f512-handoff`` rebuilt the derivative's three levels in 7 min 12 s
 with every routed DEF, GDS and netlist equal to run V5's byte for byte (9
 files compared), so V5's layouts come from the committed files alone.
+
+8. Delay cells and the survivors' proofs
+========================================
+
+``make delay-cells`` ran on run V5's layouts in the derivative's copy
+(12 min). The block holds 3,567 delay cells (4 x 201, 226 and 2,537),
+against release 1.3's 3,912. Their classes are given in the following
+table.
+
+========== ========================= ===== =========== =========== ====== ============ ===============
+Level      Class                     Cells Needed fast Needed slow Needed Without, min Without, median
+========== ========================= ===== =========== =========== ====== ============ ===============
+lane pair  partition pin to register 110   2           0           2      -0.6         3.2
+lane pair  register to partition pin 25    8           0           8      -1.0         4.6
+lane pair  register to memory pin    41    38          0           38     -15.2        -8.1
+lane pair  scan path                 25    11          2           11     -15.9        0.4
+lane pair  all                       201   59          2           59     -15.9        1.9
+statistics partition pin to register 3     0           0           0      2.3          2.9
+statistics register to memory pin    206   158         0           158    -24.0        -7.0
+statistics scan path                 17    8           1           8      -19.8        0.0
+statistics all                       226   166         1           166    -24.0        -5.9
+top        top port to register      1,240 1,240       1,218       1,240  -43.8        -25.2
+top        top port to partition pin 1,088 954         0           954    -21.0        -10.2
+top        register to register      175   166         0           166    -17.6        -7.5
+top        scan path                 30    8           2           8      -25.4        1.9
+top        no timed hold path        4     0           0           0      -            -
+top        all                       2,537 2,368       1,220       2,368  -43.8        -18.2
+========== ========================= ===== =========== =========== ====== ============ ===============
+
+The top's port classes hold 2,328 cells, against the aim of 2,000 and
+release 1.3's 2,881. Each north bit takes one cell (1,088), where 749 bits
+took two in release 1.3. The west inputs take 1,240 cells, against 1,044 in
+release 1.3. Eight of the 196 more are the new flow bits, and the rest was
+not traced.
+
+The proofs behind the surviving mutants' guarantees (``formal/``) were run
+on the derivative's RTL, a copy of its ``rtl/`` with the base's
+``formal/``: ``partition_guarantees.sby`` proved its lane pair and
+statistics properties by k-induction (6 s), and the bounded task of
+``top_interfaces.sby`` passed in 3 min.
