@@ -191,7 +191,7 @@ floorplan           the areas beyond statistics' ends, 114 um wide and 41   stat
                     and 43 um tall, hold little logic (about 7% of the die) column (plan 15.4)
 mutants             lane pair mutants 17, 30, 92, 97, 103 and 107 and       as in the base (the mutant
                     statistics 17, 29, 107 and 111 survive, at the places   record's third run); the guarantees'
-                    of the base's survivors                                 proofs ran on the base's RTL only
+                    of the base's survivors                                 proofs pass on the derivative (section 8)
 mutants             lane pair 96 (reset value of ``walk_index``, bit 6)     masked: every initialization
                     survives, new in the derivative                         starts from a hold request,
                                                                             which sets the index to 0
@@ -261,5 +261,7 @@ not traced.
 The proofs behind the surviving mutants' guarantees (``formal/``) were run
 on the derivative's RTL, a copy of its ``rtl/`` with the base's
 ``formal/``: ``partition_guarantees.sby`` proved its lane pair and
-statistics properties by k-induction (6 s), and the bounded task of
-``top_interfaces.sby`` passed in 3 min.
+statistics properties by k-induction (6 s), and ``top_interfaces.sby``
+passed its bounded task in 3 min and its induction task in 31 min. These
+proofs were run by hand on that copy, and no make target runs them on the
+derivative.
