@@ -265,3 +265,22 @@ statistics properties by k-induction (6 s), and ``top_interfaces.sby``
 passed its bounded task in 3 min and its induction task in 31 min. These
 proofs were run by hand on that copy, and no make target runs them on the
 derivative.
+
+9. Run V6: the whole pass again from an empty build folder
+==========================================================
+
+``make signoff-f512 SIGNOFF_THREADS=6`` ran on a clean clone of commit
+d5b5aee with an empty build folder and the lock beside it, in 102 min. It
+rebuilt the three levels with DEF and GDS equal to run V5's byte for byte,
+and each level's sign-off ended SIGNOFF PASS, now with its record check
+against V5's figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane_pair_f512: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS statistics_f512: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS impairment_engine_f512: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+17 of its 18 steps passed, the IR split and the extraction compare among
+them, with V5's figures. The top's view check failed as in V5 (margin
+-1.75 ps at ``bus_out[926]``), and it stays the pass's open miss.

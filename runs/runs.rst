@@ -735,6 +735,39 @@ they are estimates. n/a marks a figure that the stage does not give.
      - 0
      - 3516
      - 24,790
+   * - V6
+     - d5b5aee
+     - lane_pair_f512
+     - make signoff-f512 from an empty build folder, layouts equal to V5's, whole sign-off PASS with the record check
+     - +15.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 3516
+     - 21,651
+   * - V6
+     - d5b5aee
+     - statistics_f512
+     - make signoff-f512 from an empty build folder, layouts equal to V5's, whole sign-off PASS with the record check
+     - +23.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 2223
+     - 14,832
+   * - V6
+     - d5b5aee
+     - impairment_engine_f512
+     - make signoff-f512 from an empty build folder, layouts equal to V5's, whole sign-off PASS with the record check
+     - +77.1
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3516
+     - 24,790
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept
@@ -809,7 +842,7 @@ Record                                Decision
                                       checkout: release 1.3 and the change in metal
 ``delay_cells_second.rst``            run D3: release 1.3's delay cells by class, and the
                                       north port's growth to 1,837 cells
-``derivative_first.rst``              runs V1 to V5: the derivative's first synthesis,
+``derivative_first.rst``              runs V1 to V6: the derivative's first synthesis,
                                       floorplan and first full pass, signed off at every
                                       level
 ===================================== ======================================================
@@ -851,7 +884,7 @@ cbd286c). The release run F8 (commit 338a64f, whose design, flow and
 patches are those of cbd286c) made release 1.3.1 from an empty build
 folder in one run, and its layouts equal F6's and M1's byte for byte.
 
-The derivative's runs V1 to V5 were made in its copy of the project
+The derivative's runs V1 to V6 were made in its copy of the project
 (``make f512-project``) at the commits given, and their records, with the
 failed layouts of run V2 and the stopped sign-off run V4, are in
 ``derivative_first.rst``. V3's figures are the flow's own at the end of
