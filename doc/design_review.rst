@@ -582,7 +582,8 @@ the channel. The findings are listed in the following table.
      - With no outline in the derivative's top limits, a layout that moved
        the die by 15 um would still pass every level.
      - The outline is fixed at the derivative's RTL freeze and held by a
-       goal on ``die_area_um2`` in its top configuration (plan 15.12).
+       goal on ``die_area_um2`` in the specification's limits for the
+       top (plan 15.12).
      - The top's goals check.
    * - DV-3
      - low

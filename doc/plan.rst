@@ -1436,7 +1436,7 @@ as of commit 21ac9c2. A later change to them needs a reason from a report,
 a review finding or a failing test, and is listed in ``runs/``.
 
 The outline is fixed at 262.656 um wide and 516.240 um tall (135,594
-um^2), as section 15.4 derives it. The derivative's top configuration
-holds it as a goal on ``die_area_um2``, which the locked limits take
-when the specification adds it.
+um^2), as section 15.4 derives it. The specification's limits for the
+derivative's top hold it as a goal on ``die_area_um2`` (135,593 to
+135,594 um^2).
 

@@ -79,5 +79,8 @@ min = 297.6
 figure = "bench_max_latency_cycles"
 max = 12
 
-# The outline is fixed at the derivative's RTL freeze and joins these limits then as a goal on
-# die_area_um2
+# Outline fixed at the derivative's RTL freeze: 262.656 x 516.240 um
+[[goal]]
+figure = "die_area_um2"
+min = 135593
+max = 135594

@@ -15,16 +15,6 @@ def   = "build/impairment_engine/final/impairment_engine.def"
 gds   = "build/impairment_engine/final/impairment_engine.gds"
 
 # -----------------------------------------------------------------------------
-# Outline
-# -----------------------------------------------------------------------------
-# Fixed at the derivative's RTL freeze: 262.656 x 516.240 um. The locked
-# limits take this goal when the specification adds it.
-[[goal]]
-figure = "die_area_um2"
-min    = 135593
-max    = 135594
-
-# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 [[mode]]
