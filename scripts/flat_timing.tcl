@@ -82,10 +82,13 @@ dict for {name files} $partitions {
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
-read_spef $::env(FLAT_TOP_SPEF)
+# Coupling is kept as extracted. Grounded by the reader, a partition's
+# coupling at its port nodes was dropped under -path, which took 2.0 fF off
+# a 3.6 fF bus output net of the derivative.
+read_spef -keep_capacitive_coupling $::env(FLAT_TOP_SPEF)
 dict for {name paths} $instances {
     foreach path $paths {
-        read_spef -path $path [dict get $partitions $name spef]
+        read_spef -keep_capacitive_coupling -path $path [dict get $partitions $name spef]
     }
 }
 

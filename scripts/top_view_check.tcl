@@ -79,11 +79,13 @@ if {$side eq "flat"} {
         }
     }
 
-    read_spef $::env(FLAT_TOP_SPEF)
+    # Coupling is kept as extracted, as in flat timing, because grounded
+    # coupling at a partition's port nodes is dropped under -path
+    read_spef -keep_capacitive_coupling $::env(FLAT_TOP_SPEF)
     foreach cell [get_cells * -filter "is_hierarchical == 1"] {
         set name [get_property $cell ref_name]
         if {[dict exists $partitions $name]} {
-            read_spef -path [get_full_name $cell] [dict get $partitions $name spef]
+            read_spef -keep_capacitive_coupling -path [get_full_name $cell] [dict get $partitions $name spef]
         }
     }
 } else {
