@@ -246,6 +246,53 @@ proc size_partition_clock_drivers {cells parasitics} {
     if {$parasitics ne ""} { estimate_parasitics $parasitics }
 }
 
+# A partition that its pin's buffer leaves more than LIMIT ps from the top's
+# registers has the other buffers of its own branch sized as well, from the
+# pin upwards while a buffer drives that branch alone. In the derivative's
+# taller outline, statistics' tree grew by 20 ps and its pin buffer alone
+# left it 11 ps after the top's registers.
+proc size_partition_branches {cells limit} {
+    set means [top_register_means]
+    foreach inst [get_cells -filter "is_macro == 1"] {
+        if {![dict exists [block_views] [get_property $inst ref_name]]} {
+            continue
+        }
+        set name [get_full_name $inst]
+        set before [partition_clock_offset $inst $means]
+        if {abs($before) <= $limit} {
+            continue
+        }
+        set best $before
+        set net [get_nets -of_objects [get_pins $name/clk]]
+        set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+        set sized {}
+        while {1} {
+            set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+            set source [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1 || $source eq ""} {
+                break
+            }
+            set driver [get_cells -of_objects $source]
+            if {![string match BUF* [get_property $driver ref_name]]} {
+                break
+            }
+            set best_cell [get_property $driver ref_name]
+            foreach cell $cells {
+                replace_cell $driver $cell
+                set offset [partition_clock_offset $inst $means]
+                if {abs($offset) < abs($best)} {
+                    set best $offset
+                    set best_cell $cell
+                }
+            }
+            replace_cell $driver $best_cell
+            lappend sized "[get_full_name $driver] $best_cell"
+        }
+        puts [format "clock tree: %s branch sized (%s), offset %.1f ps, %.1f before" \
+            $name [join $sized {, }] $best $before]
+    }
+}
+
 # Whether a clock net's fanout reaches a partition's clock pin
 proc clock_net_reaches_partition {net memo_name} {
     upvar $memo_name memo

@@ -33,14 +33,17 @@ route_violations detailed_route $::route_dir/detailed_route_drc.rpt
 # Estimates before routing take the top's clock wires as M5 wires, and its
 # trunks run on M7, so the routed top registers came about 10 ps earlier
 # than the tree was built for. The buffers at the partitions' clock pins are
-# sized on the extracted routes. The estimates also put the counter command
-# bits to statistics, which cross the column, 23 ps later than extraction
-# does, so the partition inputs that the top drives are held to their hold
-# budgets once more. The wires of the cells that change are routed again.
-# The extraction is read back by corner, as the final stage reads it, since
-# alone it left the axi_clk tree 10 ps earlier than the final stage saw it.
+# sized on the extracted routes, and a partition that stays further than the
+# skew limit from the top's registers has the rest of its own branch sized.
+# The estimates also put the counter command bits to statistics, which cross
+# the column, 23 ps later than extraction does, so the partition inputs that
+# the top drives are held to their hold budgets once more. The wires of the
+# cells that change are routed again. The extraction is read back by corner,
+# as the final stage reads it, since alone it left the axi_clk tree 10 ps
+# earlier than the final stage saw it.
 extract_layout $::route_dir/routed.spef $timing_corners
 size_partition_clock_drivers $partition_clock_drivers {}
+size_partition_branches $clock_buffers $clock_max_skew
 puts "partition inputs: [pad_driven_partition_inputs $partition_input_margin $partition_input_delay_cells 4 \
     {}] delay cells in front of partition inputs on the extracted routes"
 set before [llength [get_cells -filter "ref_name =~ HB*"]]
