@@ -153,8 +153,12 @@ proc delay_cell_floors {cell floors} {
 # locked, and it leaves none that a round would have kept. The largest cells
 # are judged first. FLOORS, at the top only, holds the earliest fast arrival
 # that each partition input must keep. The changed cells are listed in
-# TABLE.
-proc trim_delay_cells {cells margin guard corners table {floors {}}} {
+# TABLE. With ORDER removal_first, every cell is first judged for removal
+# alone, smallest first, then each pair of cells in series is tried as one
+# cell, and only then are the rest downsized, largest first. Largest first
+# cannot take a path back from two cells to one: it shrinks the larger cell
+# and must then keep the smaller.
+proc trim_delay_cells {cells margin guard corners table {floors {}} {order largest}} {
     # Slack over the margin, delay cells free
     set saved_margin [expr {[info exists ::hold_repair_margin] ? $::hold_repair_margin : 0}]
     set ::hold_repair_margin $margin
@@ -169,7 +173,7 @@ proc trim_delay_cells {cells margin guard corners table {floors {}}} {
     }
 
     # Largest first, and of one size the most room first
-    set order {}
+    set entries {}
     foreach cell [get_cells -filter "ref_name =~ HB*"] {
         set size [lsearch -exact $cells [get_property $cell ref_name]]
         if {$size < 0 || [string match $::spare_prefix* [get_full_name $cell]]} {
@@ -180,113 +184,140 @@ proc trim_delay_cells {cells margin guard corners table {floors {}}} {
         if {[llength $timing] > 0} {
             set room [tcl::mathfunc::min {*}[lmap {corner values} $timing {lindex $values 2}]]
         }
-        lappend order [list $cell $size $room]
+        lappend entries [list $cell $size $room [get_full_name $cell]]
     }
-    set order [lsort -integer -decreasing -index 1 [lsort -real -decreasing -index 2 $order]]
+    set entries [lsort -integer -decreasing -index 1 [lsort -real -decreasing -index 2 $entries]]
+    if {$order eq "removal_first"} {
+        set passes [list remove [lsort -integer -increasing -index 1 [lsort -real -decreasing -index 2 $entries]] \
+            merge {} resize $entries]
+    } elseif {$order eq "largest"} {
+        set passes [list resize $entries]
+    } else {
+        error "delay cell trim: order is largest or removal_first, not $order"
+    }
 
     set removed 0
+    set merged 0
+    set gone {}
     set downsized {}
     set kept {}
     set lines [list [format "%-48s %-20s %-20s %s" cell master change \
         [join [lmap corner $corners {format "%-5s slack_ps delay_ps after_ps" $corner}] "  "]]]
-    foreach entry $order {
-        lassign $entry cell size
-        set name [get_full_name $cell]
-        set master [get_property $cell ref_name]
-        set inst [sta::sta_to_db_inst $cell]
-        set input [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
-        set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-
-        # Figures on the timing as it now stands
-        set timing [delay_cell_timing $cell $corners]
-        if {[llength $timing] == 0} {
-            dict incr kept untimed
-            continue
-        }
-        if {[$inst isDoNotTouch] || $input eq "" || $output eq ""} {
-            dict incr kept fixed
-            continue
-        }
-        set room [tcl::mathfunc::min {*}[lmap {corner values} $timing {lindex $values 2}]]
-        set setup [tcl::mathfunc::min {*}[lmap {corner values} $timing {lindex $values 3}]]
-        set reached [delay_cell_floors $cell $floors]
-        set floor_room 1e9
-        dict for {pin earliest} $reached {
-            set delay [lindex [dict get $timing fast] 1]
-            set floor_room [expr {min($floor_room, [pin_earliest_arrival $pin fast] - $delay - $earliest)}]
-        }
-
-        # Removal. The loads join the input net. Port buffers are dont_touch,
-        # which bars moving their pins, so a load's cell is released for the
-        # move and held again, and the buffer itself stays as it was. Moving
-        # the driver to the output net instead would leave the timer the
-        # output net's short wire alone, and in trials on release 1.1's
-        # layouts it read hold some 10 ps short.
-        set input_net [sta::sta_to_db_net $input]
-        set output_net [sta::sta_to_db_net $output]
-        set driver [get_pins -quiet -of_objects $input -filter "direction == output"]
-        if {$driver eq ""} {
-            set driver [get_ports -quiet -of_objects $input -filter "direction == input"]
-        }
-        set fault {}
-        if {$driver eq "" || [$input_net getSigType] ne "SIGNAL" || [$output_net getSigType] ne "SIGNAL"
-            || [$input_net isDoNotTouch] || [$output_net isDoNotTouch] || [llength [$output_net getBTerms]] > 0} {
-            set fault fixed
-        } elseif {$setup < 0} {
-            set fault setup
-        } elseif {$room < $guard} {
-            set fault hold
-        } elseif {$floor_room < $guard} {
-            set fault floor
-        } else {
-            set loads [get_pins -of_objects $output -filter "direction == input"]
-
-            # Trial, taken back if it breaks anything
-            set terms {}
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-                    lappend terms $iterm [$iterm getNet]
-                    $iterm disconnect
-                }
+    foreach {pass pass_entries} $passes {
+        if {$pass eq "merge"} {
+            foreach {name line} [merge_delay_cell_pairs $cells $corners $guard $floors $gone] {
+                dict set gone $name 1
+                lappend lines $line
+                incr merged
             }
-            set moved [$output_net getITerms]
-            move_terms $moved $input_net
-            set fault [delay_change_fault $driver $loads $input $corners $guard $reached]
-            if {$fault eq ""} {
-                set after [lmap corner $corners {least_hold_slack $loads $corner}]
-                odb::dbInst_destroy $inst
-                odb::dbNet_destroy $output_net
-                incr removed
-                lappend lines [delay_trim_line $name $master removed $corners $timing $after]
+            continue
+        }
+        foreach entry $pass_entries {
+            lassign $entry cell size room name
+            if {[dict exists $gone $name]} {
                 continue
             }
-            move_terms $moved $output_net
-            foreach {iterm net} $terms {
-                $iterm connect $net
-            }
-        }
+            set master [get_property $cell ref_name]
+            set size [lsearch -exact $cells $master]
+            set inst [sta::sta_to_db_inst $cell]
+            set input [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+            set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
 
-        # Downsizing, one size at a time while the guard holds
-        set best $size
-        set after {}
-        for {set smaller [expr {$size - 1}]} {$smaller >= 0} {incr smaller -1} {
-            replace_cell $cell [lindex $cells $smaller]
-            set pin [get_pins -of_objects $cell -filter "direction == output"]
-            if {[delay_change_fault $pin [list $pin] $output $corners $guard $reached] ne ""} {
-                break
+            # Figures on the timing as it now stands
+            set timing [delay_cell_timing $cell $corners]
+            if {[llength $timing] == 0} {
+                if {$pass eq "resize"} { dict incr kept untimed }
+                continue
             }
-            set best $smaller
-            set after [lmap corner $corners {least_hold_slack [list $pin] $corner}]
+            if {[$inst isDoNotTouch] || $input eq "" || $output eq ""} {
+                if {$pass eq "resize"} { dict incr kept fixed }
+                continue
+            }
+            set room [tcl::mathfunc::min {*}[lmap {corner values} $timing {lindex $values 2}]]
+            set setup [tcl::mathfunc::min {*}[lmap {corner values} $timing {lindex $values 3}]]
+            set reached [delay_cell_floors $cell $floors]
+            set floor_room 1e9
+            dict for {pin earliest} $reached {
+                set delay [lindex [dict get $timing fast] 1]
+                set floor_room [expr {min($floor_room, [pin_earliest_arrival $pin fast] - $delay - $earliest)}]
+            }
+
+            # Removal. The loads join the input net. Port buffers are dont_touch,
+            # which bars moving their pins, so a load's cell is released for the
+            # move and held again, and the buffer itself stays as it was. Moving
+            # the driver to the output net instead would leave the timer the
+            # output net's short wire alone, and in trials on release 1.1's
+            # layouts it read hold some 10 ps short.
+            set input_net [sta::sta_to_db_net $input]
+            set output_net [sta::sta_to_db_net $output]
+            set driver [get_pins -quiet -of_objects $input -filter "direction == output"]
+            if {$driver eq ""} {
+                set driver [get_ports -quiet -of_objects $input -filter "direction == input"]
+            }
+            set fault {}
+            if {$driver eq "" || [$input_net getSigType] ne "SIGNAL" || [$output_net getSigType] ne "SIGNAL"
+                || [$input_net isDoNotTouch] || [$output_net isDoNotTouch] || [llength [$output_net getBTerms]] > 0} {
+                set fault fixed
+            } elseif {$setup < 0} {
+                set fault setup
+            } elseif {$room < $guard} {
+                set fault hold
+            } elseif {$floor_room < $guard} {
+                set fault floor
+            } else {
+                set loads [get_pins -of_objects $output -filter "direction == input"]
+
+                # Trial, taken back if it breaks anything
+                set terms {}
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                        lappend terms $iterm [$iterm getNet]
+                        $iterm disconnect
+                    }
+                }
+                set moved [$output_net getITerms]
+                move_terms $moved $input_net
+                set fault [delay_change_fault $driver $loads $input $corners $guard $reached]
+                if {$fault eq ""} {
+                    set after [lmap corner $corners {least_hold_slack $loads $corner}]
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $output_net
+                    incr removed
+                    dict set gone $name 1
+                    lappend lines [delay_trim_line $name $master removed $corners $timing $after]
+                    continue
+                }
+                move_terms $moved $output_net
+                foreach {iterm net} $terms {
+                    $iterm connect $net
+                }
+            }
+            if {$pass eq "remove"} {
+                continue
+            }
+
+            # Downsizing, one size at a time while the guard holds
+            set best $size
+            set after {}
+            for {set smaller [expr {$size - 1}]} {$smaller >= 0} {incr smaller -1} {
+                replace_cell $cell [lindex $cells $smaller]
+                set pin [get_pins -of_objects $cell -filter "direction == output"]
+                if {[delay_change_fault $pin [list $pin] $output $corners $guard $reached] ne ""} {
+                    break
+                }
+                set best $smaller
+                set after [lmap corner $corners {least_hold_slack [list $pin] $corner}]
+            }
+            if {[get_property $cell ref_name] ne [lindex $cells $best]} {
+                replace_cell $cell [lindex $cells $best]
+            }
+            if {$best == $size} {
+                dict incr kept $fault
+                continue
+            }
+            dict incr downsized [lindex $cells $best]
+            lappend lines [delay_trim_line $name $master [lindex $cells $best] $corners $timing $after]
         }
-        if {[get_property $cell ref_name] ne [lindex $cells $best]} {
-            replace_cell $cell [lindex $cells $best]
-        }
-        if {$best == $size} {
-            dict incr kept $fault
-            continue
-        }
-        dict incr downsized [lindex $cells $best]
-        lappend lines [delay_trim_line $name $master [lindex $cells $best] $corners $timing $after]
     }
 
     # Summary and table
@@ -306,15 +337,100 @@ proc trim_delay_cells {cells margin guard corners table {floors {}}} {
 
     set total_downsized [tcl::mathop::+ 0 {*}[dict values $downsized]]
     set total_kept [tcl::mathop::+ 0 {*}[dict values $kept]]
-    puts [format "delay cells: %d examined, %d removed, %d downsized (%s), %d kept (%s)" [llength $order] $removed \
+    puts [format "delay cells: %d examined, %d removed, %d downsized (%s), %d kept (%s)" [llength $entries] $removed \
         $total_downsized [join [lmap {key count} $downsized {list $key $count}] ", "] $total_kept \
         [join [lmap {key count} $kept {list $key $count}] ", "]]
+    if {$order eq "removal_first"} {
+        puts "delay cells: $merged pairs in series replaced by one cell"
+    }
     foreach corner $corners {
         puts [format "delay cells: %-5s worst hold slack over the %.0f ps margin %.1f ps before, %.1f ps after" \
             $corner $margin [dict get $before $corner] [dict get $after $corner]]
     }
-    return [dict create examined [llength $order] removed $removed downsized $downsized kept $kept \
+    return [dict create examined [llength $entries] removed $removed merged $merged downsized $downsized kept $kept \
         before $before after $after]
+}
+
+# Pairs of delay cells in series, where the first drives the second alone,
+# tried as one cell: the second is taken out and the first takes the
+# smallest size of CELLS that keeps GUARD at the second's loads, or the
+# pair is put back. Returns the removed cells' names, each with its line of
+# the table. GONE names cells already removed.
+proc merge_delay_cell_pairs {cells corners guard floors gone} {
+    set result {}
+    foreach cell [get_cells -filter "ref_name =~ HB*"] {
+        set name [get_full_name $cell]
+        if {[dict exists $gone $name]} {
+            continue
+        }
+        set master [get_property $cell ref_name]
+        if {[lsearch -exact $cells $master] < 0 || [string match $::spare_prefix* $name]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        set input [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+        set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {[$inst isDoNotTouch] || $input eq "" || $output eq ""} {
+            continue
+        }
+        set source [get_pins -quiet -of_objects $input -filter "direction == output"]
+        if {$source eq "" || [llength [get_pins -of_objects $input -filter "direction == input"]] != 1} {
+            continue
+        }
+        set first [get_cells -of_objects $source]
+        set first_master [get_property $first ref_name]
+        set first_inst [sta::sta_to_db_inst $first]
+        if {[lsearch -exact $cells $first_master] < 0 || [$first_inst isDoNotTouch]
+            || [string match $::spare_prefix* [get_full_name $first]]} {
+            continue
+        }
+        set input_net [sta::sta_to_db_net $input]
+        set output_net [sta::sta_to_db_net $output]
+        if {[$input_net getSigType] ne "SIGNAL" || [$output_net getSigType] ne "SIGNAL"
+            || [$input_net isDoNotTouch] || [$output_net isDoNotTouch] || [llength [$output_net getBTerms]] > 0} {
+            continue
+        }
+        set timing [delay_cell_timing $cell $corners]
+        if {[llength $timing] == 0} {
+            continue
+        }
+        set reached [delay_cell_floors $cell $floors]
+        set loads [get_pins -of_objects $output -filter "direction == input"]
+
+        # Trial: the second cell out, the first sized up from the smallest
+        set terms {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend terms $iterm [$iterm getNet]
+                $iterm disconnect
+            }
+        }
+        set moved [$output_net getITerms]
+        move_terms $moved $input_net
+        set chosen ""
+        foreach size $cells {
+            replace_cell $first $size
+            set source [get_pins -of_objects $first -filter "direction == output"]
+            if {[delay_change_fault $source $loads $input $corners $guard $reached] eq ""} {
+                set chosen $size
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            replace_cell $first $first_master
+            move_terms $moved $output_net
+            foreach {iterm net} $terms {
+                $iterm connect $net
+            }
+            continue
+        }
+        set after [lmap corner $corners {least_hold_slack $loads $corner}]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        dict set gone $name 1
+        lappend result $name [delay_trim_line $name $master "into [get_full_name $first] $chosen" $corners $timing $after]
+    }
+    return $result
 }
 
 # One line of the table

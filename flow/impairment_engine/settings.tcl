@@ -149,6 +149,9 @@ set crossing_hold_margin   0
 set hold_cells             {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent    40
 
+# The trim after routing judges the largest delay cells first
+set delay_trim_order       largest
+
 # Partition inputs that the top drives, lane pair 0's bus_in among them,
 # must not change before their partition's hold budget after its mean clock
 # arrival, because the partition counts on that in every instance. The

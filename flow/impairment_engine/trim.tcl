@@ -29,7 +29,8 @@ set_dont_use $dont_use_cells
 # clock arrival, as the padding set it.
 extract_layout $::route_dir/repaired.spef $timing_corners
 set floors [partition_input_arrival_floors $partition_input_margin]
-trim_delay_cells $hold_cells $final_hold_margin $trim_guard $timing_corners $::route_dir/delay_trim.txt $floors
+trim_delay_cells $hold_cells $final_hold_margin $trim_guard $timing_corners $::route_dir/delay_trim.txt $floors \
+    $delay_trim_order
 route_delay_cell_changes $final_hold_margin $hold_buffer_percent $timing_corners $signal_layers delay_trim
 report_partition_clocks trimmed
 
