@@ -107,7 +107,7 @@ help:
 	@echo "signoff                every level to GDS, sign-off of each level and the own checks"
 	@echo "ci                     the steps of continuous integration, with a pass/fail summary"
 	@echo "reset-x, scan-shift    the project's own four-state reset and scan shift simulations"
-	@echo "own-checks             SLVT share, utilization, channel widths and IR split of the last layouts"
+	@echo "own-checks             SLVT share, utilization, channel widths, IR split and power split of the last layouts"
 	@echo "clock-report           insertion delay and skew at port registers of every level, by corner and mode"
 	@echo "clock-trees            levels, clusters and trunks of every clock tree at both corners"
 	@echo "clock-power            clock network power of every level on the sign-off's workload activity"

@@ -4,7 +4,7 @@
 # Each check reads what the layout and the sign-off runs left below
 # OWN_CHECKS_BUILD and builds nothing, so a missing file fails the check.
 
-OWN_CHECKS       := slvt-share utilization channel-widths ir-split
+OWN_CHECKS       := slvt-share utilization channel-widths ir-split power-split
 OWN_CHECKS_BUILD ?= build
 OWN_CHECKS_DIR   ?= build/checks_own
 
@@ -23,6 +23,7 @@ own_check_slvt-share     = $(call own_check,slvt_share,lane_pair statistics impa
 own_check_utilization    = $(call own_check,utilization,--lefs "$(strip $(OWN_CHECKS_LEFS))" lane_pair statistics)
 own_check_channel-widths = $(call own_check,channel_widths,--top impairment_engine --partitions lane_pair statistics)
 own_check_ir-split       = $(call own_check,ir_split,$(if $(SIGNOFF_RUN_SUFFIX),--run-suffix $(SIGNOFF_RUN_SUFFIX)))
+own_check_power-split    = $(call own_check,power_split,$(if $(SIGNOFF_RUN_SUFFIX),--run-suffix $(SIGNOFF_RUN_SUFFIX)))
 
 $(foreach check,$(OWN_CHECKS),$(eval $(check): ; @$$(own_check_$(check))))
 
