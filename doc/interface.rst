@@ -45,6 +45,15 @@ Counter memories per port                   one 256x128       two 256x128
 SRAM macros in the block                    28                44
 =========================================== ================= =================
 
+The derivative's testbench keeps every check of the release's. Its
+``arrival`` and ``aging`` runs wait 16 cycles a flow for the aging walk
+(8,192 cycles, against 4,000 in the release's testbench), because a walk of
+512 entries takes twice as long as one of 256. The aging run's burst on one
+flow sends twice as many descriptors (8,800) at half the arrival step
+(2^19 ns), so that one walk still spans less than 2^30 ns of arrivals and
+the burst still advances them by more than 2^32 ns. The stimulus of these
+two runs therefore differs from the release's.
+
 Times in this document are in nanoseconds unless a unit is given. Arithmetic
 on arrival and release times is modulo 2^48, and ``x[n:0]`` is the low n+1
 bits of x.
