@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/derivative.mk
+include flow/formal.mk
 include scripts/checks.mk
 include scripts/clock_checks.mk
 include scripts/extraction.mk
@@ -123,6 +124,7 @@ help:
 	@echo "spare-cells            spare cells of every level, their reach, area and leakage"
 	@echo "extraction-compare     the top's extraction against sign-off's, net by net and at every clock sink"
 	@echo "top-view-check         the top's timing views against flat timing at every port"
+	@echo "formal, formal-demos   the proofs of formal/ on the checkout's RTL; each property failing on a patch"
 	@echo "Tools and their own targets: tools/README.rst; layout stages: flow/flow.mk"
 
 SIGNOFF_PHONY := signoff $(addprefix signoff-,$(LEVELS))

@@ -18,7 +18,8 @@ F512_LEVELS   := lane_pair_f512 statistics_f512 impairment_engine_f512
 # release 1.3.1's patch and then the derivative's.
 f512-project:
 	@rm -rf $(F512_PROJECT) && mkdir -p $(F512_PROJECT)/bench $(F512_BUILD)
-	@cp -r .ci Makefile rtl tb designs signoff constraints models model doc tests scripts flow tools eco derivative runs $(F512_PROJECT)/
+	@cp -r .ci Makefile rtl tb designs signoff constraints models model doc tests scripts flow tools eco derivative runs formal \
+	    $(F512_PROJECT)/
 	@patch -s -p1 -d $(F512_PROJECT) < eco/zero_seed/rtl.patch
 	@patch -s -p1 -d $(F512_PROJECT) < eco/zero_seed/design.patch
 	@patch -s -p1 -d $(F512_PROJECT) < $(F512_PATCHES)/rtl.patch
@@ -45,10 +46,10 @@ $(foreach level,$(F512_LEVELS),$(eval signoff-$(level): ; \
     signoff run signoff/$(level).toml $$(if $$(SIGNOFF_RELEASE),--release) $$(if $$(SIGNOFF_RECORD),--record) \
         -j $$(SIGNOFF_THREADS) --out build/signoff/$(level)))
 
-F512_SIGNOFF_STEPS := handoff signoff-lane_pair_f512+signoff-statistics_f512 \
+F512_SIGNOFF_STEPS := handoff signoff-lane_pair_f512+signoff-statistics_f512+formal \
                       signoff-impairment_engine_f512+scan-shift-lane_pair+scan-shift-statistics+scan-shift-impairment_engine \
                       reset-x+reset-x-netlist+flat-timing+clock-report+top-view-check \
-                      slvt-share+utilization+channel-widths+ir-split+spare-cells extraction-compare
+                      slvt-share+utilization+channel-widths+ir-split+power-split+spare-cells extraction-compare
 
 signoff-f512: f512-project
 	@$(MAKE) --no-print-directory -C $(F512_PROJECT) signoff SIGNOFF_STEPS="$(F512_SIGNOFF_STEPS)" SIGNOFF_RUN_SUFFIX=_f512

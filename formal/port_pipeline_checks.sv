@@ -1,13 +1,15 @@
 // =============================================================================
 // port_pipeline_checks.sv : a packet's read is followed by its update
 // =============================================================================
-module port_pipeline_checks (
-    input logic       clk,
-    input logic       rst,
-    input logic       valid5,
-    input logic [7:0] flow5,
-    input logic       valid6,
-    input logic [7:0] flow6
+module port_pipeline_checks #(
+    parameter int FLOW_BITS = 8
+) (
+    input logic                 clk,
+    input logic                 rst,
+    input logic                 valid5,
+    input logic [FLOW_BITS-1:0] flow5,
+    input logic                 valid6,
+    input logic [FLOW_BITS-1:0] flow6
 );
 
     logic past_valid = 1'b0;
@@ -27,7 +29,9 @@ module port_pipeline_checks (
 
 endmodule
 
-bind port_pipeline port_pipeline_checks u_port_pipeline_checks (
+bind port_pipeline port_pipeline_checks #(
+    .FLOW_BITS (FLOW_BITS)
+) u_port_pipeline_checks (
     .clk    (clk),
     .rst    (rst),
     .valid5 (valid5),

@@ -22,9 +22,11 @@ for patch in tests/mutants/formal/*.patch tests/mutants/flow_state_before_init.p
     # The bounded job writes no trace here, because replaying a long trace
     # takes minutes; the failed output is named from the witness map instead.
     sed -i 's/^multiclock on$/multiclock on\nvcd off/' "$work/$name/formal/top_interfaces.sby"
-    task=""
-    [[ $job == top_interfaces.sby ]] && task=bounded
-    (cd "$work/$name/formal" && sby -f "$job" $task > sby.log 2>&1)
+    # Each task runs in a call of its own. With one CPU, a task that fails
+    # beside another can keep the job server's only lease, and the other waits.
+    tasks="lane_pair statistics"
+    [[ $job == top_interfaces.sby ]] && tasks=bounded
+    (cd "$work/$name/formal" && for task in $tasks; do sby -f "$job" "$task"; done > sby.log 2>&1)
     line=$(grep -m 1 'failed assertion' "$work/$name/formal/sby.log" | sed 's/.*summary: *//')
     if [ -z "$line" ]; then
         line=$(python3 - "$work/$name/formal" <<'PYTHON'
@@ -40,7 +42,13 @@ if found:
 PYTHON
 )
     fi
-    if grep -q 'DONE (FAIL' "$work/$name/formal/sby.log" && [ -n "$line" ]; then
+    # At 512 flows the witness map of the top's model misses an input, and the
+    # conversion of the bounded engine's trace then stops with an error after
+    # the counterexample is found. The engine's own verdict is taken there.
+    failed=0
+    grep -q 'DONE (FAIL' "$work/$name/formal/sby.log" && failed=1
+    [[ $job == top_interfaces.sby ]] && grep -q '(abc bmc3) returned FAIL$' "$work/$name/formal/sby.log" && failed=1
+    if [ $failed -eq 1 ] && [ -n "$line" ]; then
         echo "FORMAL DEMO PASS $name: $line"
     else
         echo "FORMAL DEMO FAIL $name: $(tail -n 1 "$work/$name/formal/sby.log")"
