@@ -48,7 +48,7 @@ $(foreach level,$(F512_LEVELS),$(eval signoff-$(level): ; \
 
 F512_SIGNOFF_STEPS := handoff signoff-lane_pair_f512+signoff-statistics_f512+formal \
                       signoff-impairment_engine_f512+scan-shift-lane_pair+scan-shift-statistics+scan-shift-impairment_engine \
-                      reset-x+reset-x-netlist+flat-timing+clock-report+top-view-check \
+                      reset-x+reset-x-netlist+flat-timing+clock-report+top-view-check+top-view-check-grounded \
                       slvt-share+utilization+channel-widths+ir-split+power-split+spare-cells extraction-compare
 
 signoff-f512: f512-project

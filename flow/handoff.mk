@@ -41,27 +41,38 @@ views-impairment_engine: $(TOP_VIEWS_DIR)/impairment_engine.gds \
 # Each port of the top is timed once through the view and once flat, at the
 # slow and fast corners, one sta session each. The table fails wherever the
 # view states less than flat timing. TOP_VIEW_CHECK_VIEWS names the views
-# that are checked.
+# that are checked. top-view-check-grounded reads the flat side with the
+# partitions' coupling grounded, which leaves it out at their port nodes.
 TOP_VIEW_CHECK_VIEWS   ?= $(TOP_VIEWS_DIR)
 TOP_VIEW_CHECK_OUT     ?= build/impairment_engine/view_check
 TOP_VIEW_CHECK_CORNERS := slow fast
 
-top-view-check: $(foreach corner,$(TOP_VIEW_CHECK_CORNERS),$(TOP_VIEWS_DIR)/impairment_engine_$(corner).lib) \
-    $(TOP_VIEWS_DIR)/impairment_engine.v $(TOP_FINAL_DIR)/impairment_engine.def $(TOP_VIEW_FILES)
-	@mkdir -p $(TOP_VIEW_CHECK_OUT)
+# $(1) output folder, $(2) coupling of the flat side
+define top_view_check
+	@mkdir -p $(1)
 	@set -e; for corner in $(TOP_VIEW_CHECK_CORNERS); do for side in flat view; do \
-	    rm -f $(TOP_VIEW_CHECK_OUT)/$${side}_$${corner}.txt; \
-	    PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_OUT=$(TOP_VIEW_CHECK_OUT) \
+	    rm -f $(1)/$${side}_$${corner}.txt; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_OUT=$(1) FLAT_COUPLING=$(2) \
 	    VIEWS_DIR=$(TOP_VIEW_CHECK_VIEWS) FLAT_TOP_NETLIST=$(TOP_FINAL_DIR)/impairment_engine.v \
 	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITIONS="$(FLAT_PARTITIONS)" \
 	    taskset -c $(LAYOUT_CPUS_impairment_engine) $(STA) -no_init -no_splash -threads $(LAYOUT_THREADS) \
-	        -exit scripts/top_view_check.tcl > $(TOP_VIEW_CHECK_OUT)/$${side}_$${corner}.log 2>&1 \
-	        || { grep -v '^Warning' $(TOP_VIEW_CHECK_OUT)/$${side}_$${corner}.log | tail -n 5; \
+	        -exit scripts/top_view_check.tcl > $(1)/$${side}_$${corner}.log 2>&1 \
+	        || { grep -v '^Warning' $(1)/$${side}_$${corner}.log | tail -n 5; \
 	             echo "top view check $$side $$corner: FAIL"; exit 1; }; \
 	done; done
-	@tclsh scripts/top_view_table.tcl $(TOP_VIEW_CHECK_OUT) "$(TOP_VIEW_CHECK_CORNERS)" \
-	    $(TOP_VIEW_CHECK_OUT)/table.txt > $(TOP_VIEW_CHECK_OUT)/table.log 2>&1; \
-	status=$$?; tail -n 1 $(TOP_VIEW_CHECK_OUT)/table.log; grep -h 'FAIL' $(TOP_VIEW_CHECK_OUT)/table.log; \
-	echo "table: $(TOP_VIEW_CHECK_OUT)/table.txt"; exit $$status
+	@tclsh scripts/top_view_table.tcl $(1) "$(TOP_VIEW_CHECK_CORNERS)" \
+	    $(1)/table.txt > $(1)/table.log 2>&1; \
+	status=$$?; tail -n 1 $(1)/table.log; grep -h 'FAIL' $(1)/table.log; \
+	echo "table: $(1)/table.txt"; exit $$status
+endef
 
-.PHONY: top-view-check
+TOP_VIEW_CHECK_INPUTS := $(foreach corner,$(TOP_VIEW_CHECK_CORNERS),$(TOP_VIEWS_DIR)/impairment_engine_$(corner).lib) \
+    $(TOP_VIEWS_DIR)/impairment_engine.v $(TOP_FINAL_DIR)/impairment_engine.def $(TOP_VIEW_FILES)
+
+top-view-check: $(TOP_VIEW_CHECK_INPUTS)
+	$(call top_view_check,$(TOP_VIEW_CHECK_OUT),kept)
+
+top-view-check-grounded: $(TOP_VIEW_CHECK_INPUTS)
+	$(call top_view_check,$(TOP_VIEW_CHECK_OUT)_grounded,grounded)
+
+.PHONY: top-view-check top-view-check-grounded

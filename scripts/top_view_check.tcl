@@ -79,13 +79,20 @@ if {$side eq "flat"} {
         }
     }
 
-    # Coupling is kept as extracted, as in flat timing, because grounded
-    # coupling at a partition's port nodes is dropped under -path
-    read_spef -keep_capacitive_coupling $::env(FLAT_TOP_SPEF)
+    # Coupling is kept as extracted, as in flat timing. Grounded, the
+    # reader drops a partition's coupling at its port nodes under -path,
+    # which stands for neighbours that switch with the net, and
+    # FLAT_COUPLING=grounded reads it so.
+    set coupling [expr {[info exists ::env(FLAT_COUPLING)] ? $::env(FLAT_COUPLING) : "kept"}]
+    if {$coupling ni {kept grounded}} {
+        error "top view check: FLAT_COUPLING is kept or grounded, not $coupling"
+    }
+    set spef_options [expr {$coupling eq "kept" ? "-keep_capacitive_coupling" : ""}]
+    read_spef {*}$spef_options $::env(FLAT_TOP_SPEF)
     foreach cell [get_cells * -filter "is_hierarchical == 1"] {
         set name [get_property $cell ref_name]
         if {[dict exists $partitions $name]} {
-            read_spef -keep_capacitive_coupling -path [get_full_name $cell] [dict get $partitions $name spef]
+            read_spef {*}$spef_options -path [get_full_name $cell] [dict get $partitions $name spef]
         }
     }
 } else {

@@ -179,3 +179,10 @@ foreach flavour {R L SL} {
         lappend filler_cells ${cell}_ASAP7_75t_$flavour
     }
 }
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# The margin that the top's timing view takes off every output's earliest
+# change, in ps, which views.tcl derives
+set view_early_output_margin 5

@@ -37,7 +37,8 @@ write_timing_model -library_name $view_name $views_dir/$view_name.lib
 # wires, which their views lump into one pin capacitance. Against flat
 # timing the view read at most 3.0 ps short on clock-to-output, 1.0 ps on
 # setup and 7.6 ps on hold without them, and with a setup margin of 2 ps a
-# later layout still read 0.02 ps short at scan_in[17].
+# later layout still read 0.02 ps short at scan_in[17]. The early margin
+# of the outputs is a setting of the level.
 set late_derate         1.05
 set early_derate        0.95
 set view_output_margin  5
@@ -62,7 +63,7 @@ set text [read $file]
 close $file
 set adjustments [dict create \
     late  [list $late_derate $view_output_margin] \
-    early [list $early_derate [expr {-$view_output_margin}]] \
+    early [list $early_derate [expr {-$view_early_output_margin}]] \
     setup [list 1.0 $view_setup_margin] \
     hold  [list 1.0 $view_hold_margin]]
 set adjusted ""

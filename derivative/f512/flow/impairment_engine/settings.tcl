@@ -183,3 +183,14 @@ foreach flavour {R L SL} {
         lappend filler_cells ${cell}_ASAP7_75t_$flavour
     }
 }
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# The margin that the top's timing view takes off every output's earliest
+# change, in ps. Where neighbouring bus bits switch together, their coupling
+# does not slow an edge. With the lane pairs' coupling at their bus ports
+# left out, bus_out's earliest change at the slow corner came up to 6.75 ps
+# before the view's unmargined time (bus_out[926], run V6), against 3.0 ps in
+# the base, so the derivative's view takes 8 ps.
+set view_early_output_margin 8
