@@ -704,3 +704,120 @@ R+3) with the select in the read cycle, a readout of flow 511 from memory
 the 2^31 ns window, the bus pins (two M5 tracks a bit, 111.552 um, 44% of
 the edge's tracks) and budgets between lane pairs, and the channel's
 tracks for the moved event links.
+
+8. Review of the derivative's closure
+=====================================
+
+The closure of the derivative's first pass changed its clock balance, the
+trim of its delay cells, its timing view and the reading of flat timing
+(the plan, sections 15.4, 15.8, 15.11 and 15.13). Before the release run,
+a reader who had no part in the closure and had the requirements and the
+plan alone tried to break these changes. It worked statistics' branch
+sizing at both corners, the merge of delay cells against the partition
+input floors, the west inputs' floor, the power with each memory once, the
+coupling read in flat timing, the IR drop and the spares beyond
+statistics' ends. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - DW-1
+     - medium
+     - The merge of two delay cells into one was stated with the 4 ps
+       margin and 2 ps guard alone. A cell in front of a lane pair's
+       ``acc_*`` input must also keep the input's hold budget and 6 ps
+       (section 9.3), which the margin does not imply, and a merge of a
+       pair whose middle net has other loads takes delay off them.
+     - The merge takes the same acceptance as a removal: every load's
+       hold, setup, the net's limits and the partition input floors. It
+       is tried only where the first cell drives the second alone (plan
+       15.13).
+     - The trim's floor test in ``merge_delay_cell_pairs``; flat timing
+       of the release run holds every instance in its windows.
+   * - DW-2
+     - medium
+     - Kept coupling counts 2.0 fF of ``bus_out[926]``'s 3.6 fF, all of it
+       to neighbouring bus bits that switch on the same edge. Where they
+       switch together the edge is not slowed, and the earliest change
+       comes as early as the grounded reading put it, 1.75 ps before the
+       view in run V6.
+     - The derivative's top view takes 8 ps off every output's earliest
+       change (5 ps in the base), and the view is checked against flat
+       timing with the coupling kept and with it grounded (plan 15.13).
+       No timing of the project or of sign-off analyses crosstalk.
+     - ``make top-view-check`` and ``make top-view-check-grounded`` in
+       the release run.
+   * - DW-3
+     - low
+     - The plan put statistics' deeper tree down to its height, but the
+       base's statistics was as tall (426 um). It is 1.88 times as wide,
+       with its registers around four memory columns. Which figure the
+       290 ps aim measures was not stated.
+     - Cause restated, and the aim named as the top's register mean, from
+       which the budgets count (plan 15.8).
+     - ``make clock-report`` of the release run.
+   * - DW-4
+     - low
+     - The derivative's partition pins are reached at 143 to 148 ps (slow),
+       beyond section 8.6's ranges, so the OCV on the unshared branches is
+       up to about 1.5 ps over the allowances that section 9.1 derives.
+     - The budgets are kept and their hold at every instance is shown by
+       flat timing, which times the branches as routed (plan 15.8).
+     - ``make flat-timing`` of the release run.
+   * - DW-5
+     - low
+     - The floor of 909 was given with one shortfall of 22 to 23 ps, while
+       ports 0, 2 and 3 are clocked 5.7 to 7.3 ps later, and with the 4 ps
+       margin where the trim keeps 6 ps.
+     - The shortfall is given by port and the floor by the cells' delays
+       in place, with the trim's margin and guard (plan 15.13).
+     - ``make delay-cells`` of run V8 and the release run.
+   * - DW-6
+     - low
+     - The lane pair's memory power per unit area rises 16%, twice
+       statistics', and its four flow-state memories stand across
+       channels bounded by macros, but only statistics' drop was argued.
+     - The lane pair's drop is stated as measured (plan 15.7).
+     - The ``ir`` check of ``lane_pair_f512`` and ``make ir-split``.
+   * - DW-7
+     - low
+     - The plan said the first pass signed off every level while listing
+       its open items, and a proof does not change the sign-off command's
+       count of the surviving mutant.
+     - The pass's result is restated. The mutant stays counted as a
+       survivor, with the proof as the reason it cannot be killed, since
+       the RTL stays frozen (plan 15.12 and 15.13).
+     - ``make formal``; the mutants check of the release run.
+   * - DW-8
+     - low
+     - The plan listed the derivative's replaced scripts but not the base
+       scripts that the closure changed.
+     - Listed, each with why the base's layouts do not move (plan 15.1).
+     - Releases 1.3 and 1.3.1 rebuilt from the release commit, byte-equal
+       to run F8.
+   * - DW-9
+     - low
+     - The order of the branch sizing against the last hold repair and the
+       trim was not stated; sized after them, paths out of statistics
+       could lose up to 4 ps of hold.
+     - Stated: the sizing precedes the partition input padding, the hold
+       repair on the extracted routes and the trim (plan 15.8).
+     - The detailed route stage's order; hold in the release run.
+   * - DW-10
+     - low
+     - The four general spare groups beyond statistics' ends lie 127 um
+       from the top's logic strip, beyond the 120 um reach of section 14.
+     - None. The groups (80 cells) cost little and can still serve the
+       nets that pass them; their reach stays listed.
+     - ``make spare-cells``.
+
+The reader also recomputed the memory counts and their power at the
+specification's figures, the outline and statistics' offsets, the areas
+beyond its ends, the clock table's offsets against the 10 ps aim, the IR
+split and the channels, and found no fault in them.

@@ -1129,8 +1129,17 @@ The copy keeps the base's module and level names, and its build folder is
 ``build/f512``, so every derivative level builds in a folder of its own.
 Its bench is the locked bench with release 1.3.1's patch and the
 derivative's (section 15.10). Its layout settings
-(``derivative/f512/flow/LEVEL/settings.tcl``) replace the base's in the
-copy. The stage scripts are the base's, except for the five that the
+(``derivative/f512/flow/LEVEL/settings.tcl``, for the lane pair,
+statistics and the top) replace the base's in the copy. The top's differ
+from the base's in the delay cell trim's order and the view's early
+margin (section 15.13). The closure also changed scripts that the base
+shares, each so that the base's layouts do not change: the sizing of a
+partition's own clock branch, which acts only beyond the 10 ps limit
+(15.8), the trim's new order, which only the derivative's settings
+select, and the flat timing's and view check's reading of coupling, which
+moves no cell. Releases 1.3 and 1.3.1 were rebuilt from the release
+commit with their layouts equal to run F8's byte for byte.
+The stage scripts are the base's, except for the five that the
 following table lists with their reason.
 
 ============================== =============================================
@@ -1261,9 +1270,20 @@ die                                         262.656     516.240
 
 The die is 262.656 um wide and 516.240 um tall (135,594 um^2), 1.97 times
 as tall as wide, against 218.592 x 438.480 um (95,848 um^2) in the base.
-The channels stay 6.48 um wide. The areas east of the column beyond the
-ends of statistics, 114 um wide and 41 and 43 um tall, hold rows of the
-top and little logic, about 7% of the die.
+The channels stay 6.48 um wide.
+
+The top's rows east of the column beyond the ends of statistics run to the
+die's edges, 115.776 um wide and 47.52 um (south) and 49.68 um (north)
+tall, 11,254 um^2 or 8.3% of the die. In run V6 they held filler and decap
+cells, two spare groups each (section 15.9), and 122 other cells: clock
+buffers, repair buffers and delay cells of nets that pass them. None of the
+top's logic belongs there by its data flow. The descriptor, verdict, AXI
+and scan ports, the descriptor ports and verdict FIFOs lie on the west
+edge, the table-write fan-out and the counter readout reach the lane pairs'
+west pins and statistics through the channel between lane pairs 1 and 2,
+and the bus has no flop at the top. Logic placed in these areas would only
+lengthen its wires. The column sets the die's height, so the areas cannot
+be given back without shortening statistics below its memory columns.
 
 15.5 Macro placement
 --------------------
@@ -1339,7 +1359,12 @@ The grid is the base's at every level. The static drop stays shared as 2%
 for the top and 1% for each partition (design review, finding DV-3).
 Statistics' memory power
 doubles to 48 mW at 3 mW a memory, but its area grows 1.85 times, so its
-memory power per unit area rises by about 8%.
+memory power per unit area rises by about 8%. The lane pair's memory power
+grows from 10.5 to 13.5 mW on 10% more area, 16% more per unit area, and
+its four flow-state memories stand in pairs across channels that macros
+bound on both sides. Its drop is measured, not derived: 0.62% on VDD and
+0.51% on VSS in run V6, against its 1% share and release 1.3's 0.67% and
+0.43%.
 
 15.8 Clocks and budgets
 -----------------------
@@ -1351,6 +1376,47 @@ the base's for the first full pass, chained as section 9.1 derives them,
 and flat timing of the routed top holds every instance to them. They are
 derived again from the derivative's flat arrivals where flat timing shows
 that they do not hold.
+
+Statistics' own tree is 186.2 ps deep at the slow corner, against 166.1 ps
+in the base. It is about as tall as the base's (419 against 426 um) but
+1.88 times as wide, and its registers lie around four memory columns in
+place of one. The estimates that the top's
+tree is built on read its clock wires as M5 wires, while its trunks are
+routed on M6 and M7, which have about 60% of M5's resistance. Once routed,
+the top's registers came 12 ps earlier than the tree was built for, and
+statistics' pin only 7 ps earlier, so statistics ended 11.1 ps after the
+top's mean (run V6). The buffer at its clock pin was already at its
+fastest size. After routing, the top therefore sizes the rest of a
+partition's own branch as well, from the pin upwards while a buffer drives
+that branch alone, wherever the pin's buffer leaves the partition more
+than the 10 ps skew limit from the top's registers. In the derivative this
+is one buffer, which takes the x16f size in place of x12. The base's
+partitions end within the limit, so its layout does not change. The
+sizing is made on the extracted routes before the partition inputs are
+padded and hold is repaired again, and before the trim, so every later
+hold step sees the sized branch. The top's insertion delay, the mean of
+its registers from which the port budgets count, is 284.5 ps at slow,
+within the 290 ps aim. The
+partitions' mean register clocks against the top's mean are given in the
+following table, in ps, with the trees' own depths (run V8, and run F8 for
+release 1.3.1).
+
+=================== ============ ============ ============ ============
+Figure              1.3.1 slow   1.3.1 fast   Deriv. slow  Deriv. fast
+=================== ============ ============ ============ ============
+top's mean          275.0        183.2        284.5        189.7
+lane pair tree      142.4        93.4         138.8        91.5
+statistics tree     166.1        114.1        186.2        125.7
+lane pairs offset   -0.0 to 2.5  -6.1 to 2.6  -2.9 to 2.2  -3.6 to 1.0
+statistics offset   -0.5         0.3          5.2          4.2
+=================== ============ ============ ============ ============
+
+The derivative's partition pins are reached later than section 8.6's
+ranges assume (the lane pairs' at 143 to 148 ps at slow and 95 to 99 ps at
+fast, statistics' at 104 and 68 ps), so the OCV on the unshared branches
+is up to about 1.5 ps over the allowances that section 9.1 derives. The
+budgets are kept, and flat timing, which times every branch as routed,
+holds each instance inside them at both corners.
 
 15.9 Spare cells
 ----------------
@@ -1400,9 +1466,13 @@ them fail only ``upper_flows``.
 
 The cost of the derivative beside release 1.3 is given in the following
 table, from the sign-off runs V5 and F8 and the spare cell check. Power is
-on the workload at the typical corner, with the memories at the
-specification's 3 and 1.5 mW, so it is an estimate. Leakage is Liberty's,
-from the same runs.
+on the workload at the typical corner with each memory counted once, at
+the specification's 3 and 1.5 mW (``make power-split``), so it is an
+estimate. The sign-off command adds the limits' figure for each memory to
+the power that the memory's own typical-only view states (2.82 mW at
+1 GHz, nearly all of it on the clock pin), so its figure holds every
+memory twice. Leakage is Liberty's, from the same runs, and 3.61 and
+5.67 mW of it are the memories' views.
 
 =================================== ================ ================
 Item                                Release 1.3      Derivative
@@ -1414,23 +1484,31 @@ die area (um^2)                     95,848           135,594
 placed cells, without spares        117,880          122,335
 spare cells                         3,775            3,891
 placed cells, with spares           121,655          126,226
-power on the workload (mW)          234.6            320.1
-partitions' share of it (mW)        220.4            306.6
+power, memories once (mW)           155.3            195.8
+memories' share of it (mW)          66.0             102.0
+sign-off power figure (mW)          234.6            320.1
 leakage of the block (mW)           3.79             5.90
 =================================== ================ ================
 
 The die grows by 41%, nearly all of it the sixteen new memories and the
 wider statistics. The placed cells grow by 4%, the selects of section
-15.2 and the repair of the longer wires. Power grows by 85.5 mW (36%), of
-which 81.1 mW is the memories' own power in the partitions' runs. The spare cells follow the rules of section 14 on
+15.2 and the repair of the longer wires. With each memory counted once,
+power grows by 40.5 mW (26%): 36.0 mW for the sixteen added memories at
+the specification's figures, 3.9 mW of other logic and 0.6 mW of clock
+network. Statistics' logic outside its memories grows from 5.0 to 5.8 mW
+for 23% more cells, nearly all of it in its taller clock tree and the
+repair buffers of the longer wires. The sign-off figure grows by 85.5 mW,
+since it also counts the new memories' views (45.0 mW). The spare cells follow the rules of section 14 on
 the new areas: 491 a lane pair (578), 694 in statistics (462) and 1,233
 at the top (1,001).
 
 15.12 RTL freeze and outline
 ----------------------------
 
-The derivative's RTL is frozen with its first full pass (run V5), which
-signed off every level and needed no change of RTL. Its sources are
+The derivative's RTL is frozen with its first full pass (run V5), in
+which the sign-off command passed at every level and no change of RTL was
+needed. The project's own view check failed in that pass, and the items
+of section 15.13 stayed open. Its sources are
 ``rtl/`` with ``eco/zero_seed/rtl.patch`` and ``derivative/f512/rtl.patch``
 as of commit 21ac9c2. A later change to them needs a reason from a report,
 a review finding or a failing test, and is listed in ``runs/``.
@@ -1440,3 +1518,72 @@ um^2), as section 15.4 derives it. The specification's limits for the
 derivative's top hold it as a goal on ``die_area_um2`` (135,593 to
 135,594 um^2).
 
+
+15.13 Closure of the first pass
+-------------------------------
+
+The first full pass (runs V5 and V6) left four items open besides the
+statistics clock of section 15.8. Each was traced to its cause, and the
+fixes below change no RTL and no budget.
+
+The top's timing view failed its check against flat timing, which put
+``bus_out``'s earliest change at the slow corner up to 1.75 ps before the
+view (``bus_out[926]``). The view was right. Flat timing reads each
+partition's parasitics at its instances, and with coupling grounded the
+reader dropped a partition's coupling at its own port nodes. The net of
+``bus_out[926]``, driven inside lane pair 3, runs its last 7 um beside
+``bus_out[925]`` and ``bus_out[927]`` and read 1.60 fF flat, against
+3.61 fF in the lane pair's and the top's extractions together. The lane
+pair's view and the top's view hold the whole net. Flat timing and the
+view check now read every extraction with its coupling kept, as sign-off
+and each level's own timing read it. No timing of the project or of
+sign-off analyses crosstalk, and coupling counts as grounded capacitance
+everywhere. The bus's neighbouring bits switch on the same edge, though,
+and where they switch together their coupling does not slow an edge, so
+the earliest change of ``bus_out`` can come as early as the grounded
+reading put it. The derivative's top view therefore takes 8 ps off every
+output's earliest change, where the base takes 5 ps, and the view is
+checked against both readings: ``make top-view-check`` with the coupling
+kept and ``make top-view-check-grounded`` with the partitions' port nodes
+read as before. Release 1.3's flat timing gives the same worst figures
+with either reading, and its view check passes with both.
+
+The top's west inputs held 1,240 delay cells against 1,044 in release
+1.3. Every west input is captured by a register of the top's descriptor
+ports, verdict FIFOs or AXI slave, within 17 um of its pin, with 14 to
+15 ps of path. The specification's hold budget of 0 then leaves each
+descriptor bit short at the fast corner by the OCV between the earliest
+launch and its register's latest clock (about 26 ps), its hold time and
+the 8 ps uncertainty, less the path: 21 to 24 ps where the register is
+clocked with the reference, and 27 to 29 ps at ports 0, 2 and 3 of run
+V6, whose registers are clocked 5.7 to 7.3 ps later. In place, an HB3
+gives 31 ps and an HB4 41 ps at the fast corner, so with the trim's 4 ps
+margin and 2 ps guard one cell holds every data bit whose shortfall is
+under 35 ps, and a handshake input needs at most one small cell. That
+floor is 909 cells at the 4 ps margin (run V6), the bits short by more
+taking two. The rest had two cells on one path. The hold repair
+on the global routes put an HB2 and an HB3 on the bits of ports 0, 2 and 3,
+whose capturing registers are clocked 5.7 to 7.3 ps after the reference,
+and the trim after routing, which judges the largest cells first, could
+shrink the HB3 but then had to keep the HB2. The derivative's top
+therefore trims in another order: every cell is first judged for removal
+alone, smallest first, then each pair of cells in series is tried as one
+cell, and only then is the rest downsized. A pair is tried only where the
+first cell drives the second alone. The first cell takes the smallest
+size with which every load of the second keeps the 2 ps guard over the
+4 ps margin at both corners, the path keeps its setup, the net its limits
+and each partition input behind it the floor of section 9.3, as a
+removal must, or the pair is put back. The base keeps the
+largest-first order, so releases 1.3 and 1.3.1 rebuild unchanged.
+
+The power figure of the sign-off command counts every memory twice
+(section 15.11). The block's figure for a chip team counts each memory
+once, at the specification's 3 and 1.5 mW, and ``make power-split`` gives
+it from the sign-off runs.
+
+The surviving mutant of the lane pair that inverts bit 6 of the walk
+index's reset value cannot reach an output. Every initialization starts
+with a hold request, which loads the index, and a proof in ``formal/``
+holds that the index is used only after such a request and then counts
+the walk's steps. ``make formal`` runs every proof, and the derivative's
+sign-off runs them on its RTL.
