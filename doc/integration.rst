@@ -623,23 +623,28 @@ Shift mode times every chain at 100 MHz with 2.0 ns in and out at the ports.
 The block's supply pins are its M8 and M9 straps (section 2), and the
 chip's bumps must feed every M9 pair. The power of each level on the
 testbench's workload run (typical corner, activity from the RTL simulation
-without cell delays, so glitch power is left out) and its static IR drop,
-both by the sign-off command, are given in the following table (run F6).
-The memories count with the specification's 3 mW per 256x128 and 1.5 mW
-per smaller macro, so these figures are estimates. The drop of each level
+without cell delays, so glitch power is left out) and its static IR drop
+are given in the following table (run F6, which run F8 repeated). The
+power counts each memory once, at the specification's 3 mW per 256x128
+and 1.5 mW per smaller macro (``make power-split``), so it is an estimate.
+The sign-off command's own figure, in the next column, adds that figure
+for each memory to the power of the memory's typical-only view (2.82 mW,
+nearly all on its clock pin), so it holds every memory twice, and the
+command's IR drop was taken at that higher power. The drop of each level
 is taken with its own supply pins as ideal feeds: the partitions' M6 pins,
 and the top's M9 straps.
 
-=============== ========== ============ ========================= ============
-Level           Instances  Power each   IR drop, VDD / VSS        Share
-=============== ========== ============ ========================= ============
-lane pair       4          42.2 mW      0.67% / 0.43%             1%
-statistics      1          51.7 mW      0.66% / 0.63%             1%
-top             1          234.6 mW     1.10% / 0.96%             2%
-=============== ========== ============ ========================= ============
+=============== ========== ============ ============== ================== ======
+Level           Instances  Power each   Sign-off       IR drop, VDD / VSS Share
+                                        figure
+=============== ========== ============ ============== ================== ======
+lane pair       4          28.0 mW      42.2 mW        0.67% / 0.43%      1%
+statistics      1          29.0 mW      51.7 mW        0.66% / 0.63%      1%
+top             1          155.3 mW     234.6 mW       1.10% / 0.96%      2%
+=============== ========== ============ ============== ================== ======
 
-The top's 234.6 mW counts each partition with the power of its own run,
-and 220.4 mW of it is the partitions' own. The clock network (tree cells
+The top's figures count each partition with the power of its own run, and
+141.1 mW of its 155.3 mW is the partitions'. The clock network (tree cells
 with their nets, and the registers' clock pins) takes 8.3 mW of each lane
 pair, 3.8 mW of statistics and 9.4 mW of the top's own logic, by ``make
 clock-power`` on the sign-off runs G5. The spare cells' leakage is under

@@ -435,7 +435,11 @@ total           3%      18.9 mV
 
 Macro power is taken as 3 mW per fakeram_256x128 and 1.5 mW per smaller
 macro, so a lane pair's macros draw 10.5 mW and statistics' 24 mW. The logic's
-power comes from the activity of the testbench's workload run.
+power comes from the activity of the testbench's workload run. The sign-off
+command adds these figures to the power of each memory's own typical-only
+view, so its power and IR drop count every memory twice, which leaves the
+drop on the safe side. ``make power-split`` gives the block with each
+memory counted once.
 
 8.6 Clock structure
 -------------------
@@ -1498,9 +1502,9 @@ the specification's figures, 3.9 mW of other logic and 0.6 mW of clock
 network. Statistics' logic outside its memories grows from 5.0 to 5.8 mW
 for 23% more cells, nearly all of it in its taller clock tree and the
 repair buffers of the longer wires. The sign-off figure grows by 85.5 mW,
-since it also counts the new memories' views (45.0 mW). The spare cells follow the rules of section 14 on
-the new areas: 491 a lane pair (578), 694 in statistics (462) and 1,233
-at the top (1,001).
+since it also counts the new memories' views (45.0 mW). The spare cells
+follow the rules of section 14 on the new areas: 491 a lane pair (578),
+694 in statistics (462) and 1,233 at the top (1,001).
 
 15.12 RTL freeze and outline
 ----------------------------
