@@ -40,8 +40,13 @@ f512-%: f512-project
 # -----------------------------------------------------------------------------
 # These rules run in the copy, where the design descriptions, RTL and bench
 # are the derivative's. SIGNOFF_RECORD=1 renews the copy's
-# runs/signoff.csv, which make f512-record brings back.
+# runs/signoff.csv, which make f512-record brings back. A release run
+# compares its figures with the record, so the record is renewed in a run
+# of its own and the two cannot be asked for together.
 SIGNOFF_RECORD ?=
+ifneq ($(and $(SIGNOFF_RELEASE),$(SIGNOFF_RECORD)),)
+$(error SIGNOFF_RELEASE and SIGNOFF_RECORD: a release run compares with the record, which is renewed in a run of its own)
+endif
 $(foreach level,$(F512_LEVELS),$(eval signoff-$(level): ; \
     signoff run signoff/$(level).toml $$(if $$(SIGNOFF_RELEASE),--release) $$(if $$(SIGNOFF_RECORD),--record) \
         -j $$(SIGNOFF_THREADS) --out build/signoff/$(level)))
