@@ -50,7 +50,8 @@ clock-report:
 # The levels of each tree at both corners, on the routed database and its
 # extraction, and the clock network's power on the sign-off's workload
 # activity at its power corner. The power sessions need the sign-off's run
-# of each level in CLOCK_SIGNOFF.
+# of each level in CLOCK_SIGNOFF, whose folders end in SIGNOFF_RUN_SUFFIX
+# (_f512 in the derivative's copy).
 CLOCK_TREES_OUT ?= build/clock_trees
 CLOCK_SIGNOFF   ?= build/signoff
 
@@ -66,7 +67,7 @@ endef
 
 define clock_power_session
 	@PLATFORM_DIR=$(PLATFORM_DIR) POWER_OUT=$(CLOCK_TREES_OUT)/power POWER_LEVEL=$(1) \
-	    POWER_DEF=$(CLOCK_BUILD)/$(1)/final/$(1).def POWER_SIGNOFF=$(CLOCK_SIGNOFF)/$(1) \
+	    POWER_DEF=$(CLOCK_BUILD)/$(1)/final/$(1).def POWER_SIGNOFF=$(CLOCK_SIGNOFF)/$(1)$(SIGNOFF_RUN_SUFFIX) \
 	    POWER_VIEWS="$(clock_views_$(1))" \
 	    taskset -c $(CLOCK_CPUS) $(ROUTER) -no_init -no_splash -threads 1 \
 	    -exit scripts/clock_power.tcl > $(CLOCK_TREES_OUT)/power_$(1).log 2>&1 \
