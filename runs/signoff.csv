@@ -31,19 +31,19 @@ impairment_engine_eco,timed_endpoints,35224
 impairment_engine_eco,wire_length_um,205316
 impairment_engine_f512,bench_max_latency_cycles,10
 impairment_engine_f512,bench_min_port_mpps,333.3
-impairment_engine_f512,cell_area_um2,3516.24
+impairment_engine_f512,cell_area_um2,3502.29
 impairment_engine_f512,core_area_um2,133916
 impairment_engine_f512,die_area_um2,135594
 impairment_engine_f512,excepted_endpoints,8
 impairment_engine_f512,exceptions,4
-impairment_engine_f512,hold_slack_ns,0.00575
+impairment_engine_f512,hold_slack_ns,0.005558
 impairment_engine_f512,max_delays_ns,1
 impairment_engine_f512,period_ns,1
-impairment_engine_f512,power_mw,320.069
-impairment_engine_f512,setup_slack_ns,0.077053
+impairment_engine_f512,power_mw,320.034
+impairment_engine_f512,setup_slack_ns,0.077083
 impairment_engine_f512,synth_cells,14038
 impairment_engine_f512,timed_endpoints,35302
-impairment_engine_f512,wire_length_um,213854
+impairment_engine_f512,wire_length_um,213661
 lane_pair,bench_max_latency_cycles,10
 lane_pair,bench_min_port_mpps,333.3
 lane_pair,cell_area_um2,3439.1
