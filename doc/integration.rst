@@ -799,40 +799,111 @@ Arrival times of a port must not decrease. After a port has been idle for
 2^31 ns (about 2.1 s) or more, its next descriptor is held for about one
 aging walk (1.5 us at 256 flows) before it is accepted.
 
-14. Derivative at 512 flows per port
-====================================
+14. Release 1.4: the derivative at 512 flows per port
+=====================================================
 
-The derivative ``impairment_engine_f512`` is the same block built with
-``FLOWS_PER_PORT = 512``. Everything in these notes holds for it except
-what the following table lists. Its figures come from its first full pass
-(run V5), in which every level signed off. It is not released yet, and
-its figures can move in closure, though not its outline or pins'
-functions.
+Release 1.4 is the block ``impairment_engine_f512``: release 1.3.1's
+engine built with ``FLOWS_PER_PORT = 512``. Everything in these notes holds
+for it except what this section gives. Its cells keep the base's names
+(``impairment_engine``, ``lane_pair`` and ``statistics``), so a chip takes
+one product or the other, not both. Its figures come from its release run
+V10 (commit 6143e68).
+
+14.1 Differences
+----------------
+
+The differences that a chip team sees are given in the following table.
 
 =============================== ============================= =============================
-Item                            Release 1.3.1                 Derivative
+Item                            Release 1.3.1                 Release 1.4
 =============================== ============================= =============================
-outline (um)                    218.592 x 438.480             262.656 x 516.240, fixed
-memory macros                   28                            44
+outline (um)                    218.592 x 438.480             262.656 x 516.240
+memory macros                   28 (4 x 5 + 8)                44 (4 x 7 + 16)
 west pins (M4)                  1,563                         1,571 (``desc_flow`` is 72 bits)
 bus pins (M5, 96 nm pitch)      x 28.992 to 140.544 um        x 24.144 to 135.696 um
 M8 and M9 supply straps         43 + 44 and 11 + 11           51 + 51 and 13 + 13
-power on the workload           234.6 mW                      320.1 mW (estimate)
-static IR drop, top and worst   1.10% + 0.67%, sum 1.76%      1.25% + 0.51% (VSS), sum 1.76%
+``clk`` insertion delay         275.0 / 183.2 ps              284.5 / 189.7 ps
+(slow / fast)
+power, memories once            155.3 mW                      195.7 mW
+power, sign-off figure          234.6 mW                      320.0 mW
+static IR drop, top + worst     1.76% (VDD)                   1.76% (VSS)
 partition
-``clk`` insertion delay, slow   275.0 ps                      284.1 ps
+placed cells with spares        121,655                       125,882
 =============================== ============================= =============================
 
-The derivative's cells keep the base's names (``impairment_engine``,
-``lane_pair`` and ``statistics``), so a chip takes one product or the
-other, not both. The interface specification's product table gives the
-register values, initialization and walk times that software sees: the
-``FLOWS_PER_PORT`` register reads 512, a port's first descriptor is
-accepted up to 520 slots after it is valid, and a descriptor held by an
-arrival gap waits about one walk of 3.1 us. The partitions keep release
-1.3's port budgets, and the derivative's flat timing found every
-instance inside them. Its hand-off views are built by ``make
-signoff-f512`` in the derivative's copy (``build/f512``). Their timing
-views state ``bus_out``'s earliest change at the slow corner up to 1.75 ps
-later than flat timing finds it, so hold at the south edge must be
-checked with 2 ps of margin until closure corrects the view.
+Every pin keeps its function, edge and budget (section 5). The interface
+specification's product table gives the register values, initialization
+and walk times that software sees: the ``FLOWS_PER_PORT`` register reads
+512, a port's first descriptor is accepted up to 520 slots after it is
+valid, and a descriptor held by an arrival gap waits about one walk of
+3.1 us. The partitions keep release 1.3's port budgets, and flat timing
+holds every instance inside them.
+
+14.2 Power
+----------
+
+The power of each level on the workload is given in the following table,
+with each memory counted once at the specification's figures, and the
+sign-off command's figure, which adds those figures to each memory's own
+view (``make power-split`` on run V10). The figures are estimates.
+
+=============== ========== ============ ============== ================== ======
+Level           Instances  Power each   Sign-off       IR drop, VDD / VSS Share
+                                        figure
+=============== ========== ============ ============== ================== ======
+lane pair       4          32.1 mW      51.9 mW        0.62% / 0.51%      1%
+statistics      1          53.8 mW      98.9 mW        0.47% / 0.47%      1%
+top             1          195.7 mW     320.0 mW       0.97% / 1.25%      2%
+=============== ========== ============ ============== ================== ======
+
+The top's figures count each partition with the power of its own run,
+and 182.3 mW of its 195.7 mW is the partitions'. The sixteen added
+memories account for 36.0 mW of the block's 40.4 mW over release 1.3.1.
+The drops of the top and of the worst partition add to 1.59% on VDD and
+1.76% on VSS, within the 3% per rail of the specification. The clock network
+(tree cells with their nets and the registers' clock pins) takes 8.4 mW of
+each lane pair, 4.3 mW of statistics and 9.0 mW of the top's own logic,
+47.1 mW over the block against 46.5 mW in release 1.3.1 (``make
+clock-power`` on run V10).
+
+14.3 Port timing
+----------------
+
+The budgets of section 5 hold unchanged. The top's timing views of run V10
+state the following times at the block's pins, in ps from the ``clk`` or
+``axi_clk`` edge at its pin, each the worst over the group, with the
+inputs driven by a BUFx4_ASAP7_75t_R. An input's setup and hold are the
+times before and after the edge that it must be stable, an output's late
+and early times its last and first change. The view takes 8 ps off every
+output's earliest change (5 ps in release 1.3.1), because the bus's
+neighbouring bits switch on the same edge.
+
+====================== ======== ====== ============== ============== ============== ==============
+Group                  Clock    Ports  Slow, first    Slow, second   Fast, first    Fast, second  
+====================== ======== ====== ============== ============== ============== ==============
+descriptor inputs      clk      824    setup -66.1    hold 234.7     setup -83.4    hold 173.7    
+``verdict_ready``      clk      8      setup 143.0    hold 241.9     setup 46.5     hold 172.2    
+AXI4-Lite inputs       axi_clk  73     setup -82.0    hold 235.9     setup -89.8    hold 179.9    
+``bus_in``             clk      1088   setup 15.2     hold 184.1     setup -35.1    hold 154.8    
+``scan_in`` (func)     clk      24     setup 52.4     hold 225.3     setup -1.7     hold 172.8    
+``desc_ready``         clk      8      late 545.8     early 409.7    late 317.2     early 242.4   
+verdict outputs        clk      560    late 550.2     early 392.8    late 318.9     early 235.4   
+AXI4-Lite outputs      axi_clk  41     late 574.2     early 412.9    late 331.3     early 245.8   
+``bus_out``            clk      1088   late 626.6     early 425.5    late 383.8     early 255.1   
+``scan_out`` (func)    clk      24     late 670.9     early 426.5    late 410.4     early 249.0   
+====================== ======== ====== ============== ============== ============== ==============
+
+14.4 Scan, spares and hand-off
+------------------------------
+
+The block keeps 24 scan chains (section 8): 1,353 to 1,354 flops in each
+lane pair chain, 729 to 730 in statistics', 1,449 to 1,450 in chains 20 to
+22 and 411 in chain 23. The longest takes 14.5 us to load at 100 MHz. The
+spare cells follow section 12: 491 in each lane pair, 694 in statistics
+and 1,233 at the top, four of the top's general groups lying beyond
+statistics' ends, 127 um from its logic strip.
+
+``make f512-handoff`` builds release 1.4's hand-off views in the
+derivative's copy (``build/f512/LEVEL/views``), the same views as section
+10 gives. ``make signoff-f512`` builds them too and checks the top's view
+against flat timing with the coupling kept and grounded.

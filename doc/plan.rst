@@ -1469,7 +1469,8 @@ them fail only ``upper_flows``.
 ----------
 
 The cost of the derivative beside release 1.3 is given in the following
-table, from the sign-off runs V5 and F8 and the spare cell check. Power is
+table, from the sign-off runs V5 (the first pass), V10 (release 1.4) and
+F8 and the spare cell check. Power is
 on the workload at the typical corner with each memory counted once, at
 the specification's 3 and 1.5 mW (``make power-split``), so it is an
 estimate. The sign-off command adds the limits' figure for each memory to
@@ -1478,25 +1479,26 @@ the power that the memory's own typical-only view states (2.82 mW at
 memory twice. Leakage is Liberty's, from the same runs, and 3.61 and
 5.67 mW of it are the memories' views.
 
-=================================== ================ ================
-Item                                Release 1.3      Derivative
-=================================== ================ ================
-memory macros                       28               44
-die (um)                            218.592 x        262.656 x
-                                    438.480          516.240
-die area (um^2)                     95,848           135,594
-placed cells, without spares        117,880          122,335
-spare cells                         3,775            3,891
-placed cells, with spares           121,655          126,226
-power, memories once (mW)           155.3            195.8
-memories' share of it (mW)          66.0             102.0
-sign-off power figure (mW)          234.6            320.1
-leakage of the block (mW)           3.79             5.90
-=================================== ================ ================
+=================================== ============ ============ ============
+Item                                Release 1.3  V5           V10
+=================================== ============ ============ ============
+memory macros                       28           44           44
+die (um)                            218.592 x    262.656 x    262.656 x
+                                    438.480      516.240      516.240
+die area (um^2)                     95,848       135,594      135,594
+placed cells, without spares        117,880      122,335      121,991
+spare cells                         3,775        3,891        3,891
+placed cells, with spares           121,655      126,226      125,882
+power, memories once (mW)           155.3        195.8        195.7
+memories' share of it (mW)          66.0         102.0        102.0
+sign-off power figure (mW)          234.6        320.1        320.0
+leakage of the block (mW)           3.79         5.90         n/a
+=================================== ============ ============ ============
 
 The die grows by 41%, nearly all of it the sixteen new memories and the
-wider statistics. The placed cells grow by 4%, the selects of section
-15.2 and the repair of the longer wires. With each memory counted once,
+wider statistics. The placed cells grow by 3.8% in V5, the selects of
+section 15.2 and the repair of the longer wires, and by 3.5% in V10, whose
+trim took 344 more delay cells off the top (section 15.13). With each memory counted once,
 power grows by 40.5 mW (26%): 36.0 mW for the sixteen added memories at
 the specification's figures, 3.9 mW of other logic and 0.6 mW of clock
 network. Statistics' logic outside its memories grows from 5.0 to 5.8 mW

@@ -2,7 +2,132 @@
 Headsail-IMP releases
 =====================================
 
-1. Release 1.3.1
+1. Release 1.4
+==============
+
+Release 1.4 is the derivative ``impairment_engine_f512``: release 1.3.1's
+engine sized for 512 flows per port, with two flow-state memories and two
+counter memories a port, 44 memory macros and an outline of 262.656 x
+516.240 um (the plan, section 15). Its sources are release 1.3.1's with
+``eco/zero_seed/`` and ``derivative/f512/`` applied by ``make
+f512-project`` to a copy of the project, which builds in ``build/f512``.
+Release 1.3.1 stays as it is and rebuilds byte for byte from release
+1.4's commit. Release 1.4 is commit 6143e68, signed off by ``make
+signoff-f512 SIGNOFF_RELEASE=1`` on a clean clone of it with an empty
+build folder (run V10).
+
+1.1 Changes from release 1.3.1
+------------------------------
+
+The derivative's differences from the base are given in the plan,
+section 15, and the closure of its first pass in the plan, section 15.13,
+and in ``runs/derivative_closure.rst``. The changes of the closure are
+listed in the following table.
+
+=================================== ================================================
+Change                              Reason and effect
+=================================== ================================================
+flat timing and the view check      grounded, the coupling at the partitions' port
+read coupling as extracted          nodes was dropped; the view check fails no more
+the top's view takes 8 ps off the   neighbouring bus bits switch together; checked
+earliest output change              against both readings of coupling
+statistics' own clock branch sized  statistics at +5.2 ps (slow) and +4.2 ps (fast)
+after routing                       from the top's mean, against +11.1 and +7.0
+delay cell trim with removal first  the west inputs' delay cells from 1,240 to 908,
+and pairs merged (derivative's top) the top's port classes from 2,328 to 1,996
+``make power-split``                the block with each memory counted once
+``make formal`` in the release run  the walk index's reset value proved unused
+=================================== ================================================
+
+1.2 Results beside release 1.3.1
+--------------------------------
+
+The results of release 1.4 beside release 1.3.1's are given in the
+following table. Release 1.4's come from run V10, release 1.3.1's from
+run F8 (its top is the changed top).
+
+=================================== ========================== ==========================
+Figure                              Release 1.3.1 (F8)         Release 1.4 (V10)
+=================================== ========================== ==========================
+flows per port, memory macros       256, 28                    512, 44
+die (um)                            218.592 x 438.480          262.656 x 516.240
+setup, slow (lane pair / statistics +27.5 / +9.5 / +62.6 ps    +15.9 / +23.9 / +77.1 ps
+/ top)
+hold (lane pair / statistics / top) +5.0 / +5.5 / +5.2 ps      +4.4 / +4.4 / +5.6 ps
+flat timing, setup and hold         +9.5 / +0.3 ps             +24.0 / +1.5 ps
+``clk`` insertion delay, slow /     275.0 / 183.2 ps           284.5 / 189.7 ps
+fast
+partitions against the top's mean   -0.5 to +2.6 (slow),       -2.9 to +5.2 (slow),
+                                    -6.1 to +2.6 ps (fast)     -3.6 to +4.1 ps (fast)
+static IR drop, worst sum           1.76%                      1.76%
+placed cells, with spares           121,655                    125,882
+delay cells, top's port classes     2,881                      1,996
+power, each memory once             155.3 mW                   195.7 mW
+sign-off power figure               234.6 mW                   320.0 mW
+throughput, latency                 333.3 Mpps, 10 cycles      333.3 Mpps, 10 cycles
+coverage, lines and branches (top)  98.6% and 98.2%            98.6% and 98.3%
+=================================== ========================== ==========================
+
+1.3 Checks and results
+----------------------
+
+The release run V10 was ``make signoff-f512 SIGNOFF_RELEASE=1
+SIGNOFF_THREADS=6`` on a clean clone of commit 6143e68 with an empty
+build folder. It rebuilt every level to GDS and views (layouts equal to
+run V8's byte for byte) and ran the steps given in the following table,
+all of which passed, 21 of 21 in 93 min
+(``runs/signoff_make_f512_release.txt``, with the levels' reports in
+``runs/LEVEL_f512_signoff_release.txt``).
+
+=================================== ==================================================
+Step                                Result
+=================================== ==================================================
+sign-off, ``lane_pair_f512``        SIGNOFF PASS, release bars, 28 checks with the
+                                    record check against run V6's figures
+sign-off, ``statistics_f512``       SIGNOFF PASS, release bars, 28 checks, record
+sign-off, top                       SIGNOFF PASS, release bars, 30 checks, record,
+                                    the outline goal met (135,593.5 um^2)
+proofs of ``formal/``               4 of 4 tasks, top induction 814 s
+scan shift                          24 chains, longest 1,450 flops, 5,861 cycles
+four-state reset, RTL and netlist   no control output unknown over 610 cycles
+flat timing                         every instance inside its windows, both corners
+                                    and modes
+clock report                        partitions -2.9 to +5.2 ps (slow)
+top's views against flat timing     no group stated less, coupling kept (least
+                                    3.68 ps) and grounded (least 1.25 ps)
+SLVT share, utilization, channels   10.1%; 54.0% and 51.9%; 6.48 um
+IR split, power split               worst sum 1.76%; 195.7 mW with each memory once
+spare cells, extraction compare     3,891 spares; extraction equal to sign-off's
+=================================== ==================================================
+
+A first release run, V9 on commit afce8d0, asked for the record as well,
+and the sign-off command refused it at each level, since a release run
+compares with the record. Run V11 then renewed the top's recorded figures
+(``signoff run signoff/impairment_engine_f512.toml --record --only`` the
+checks that record them) in the release build, and the partitions' record
+stands, since their layouts equal run V6's. From commit afce8d0 ``make
+handoff`` and ``make eco`` rebuilt releases 1.3 and 1.3.1 with every
+routed DEF, GDS and netlist, and the change's synthesized netlist, equal
+to run F8's byte for byte (13 files). Release 1.4's commit changes only
+``flow/derivative.mk`` after it, which no base layout step reads. CI passed 12 of 12 steps in 666 s on commit 0297db7,
+with the derivative's bench beside the base's.
+
+1.4 Not checked
+---------------
+
+* No timing analyses crosstalk. The top's view covers the grounded
+  reading of the partitions' port coupling, and no other reading.
+* The memories' timing and power rest on typical-only views and the
+  specification's figures, so every figure through them is an estimate.
+* The derivative's bench was run with 60 seeds of ``upper_flows`` on RTL
+  alone, and its ``arrival`` and ``aging`` runs scale their waits with
+  the flow count.
+* The delay cells were classified on run V8, whose layouts equal V10's,
+  not in the release run.
+* The flow-state loop was timed on run V6's lane pair, which equals
+  V10's.
+
+2. Release 1.3.1
 ================
 
 Release 1.3.1 is release 1.3 with one change of function made in the
@@ -18,7 +143,7 @@ sign-off configuration, ``signoff/impairment_engine_eco.toml``, with the
 top's limits and a frozen table, run in a copy of the project with the
 patches applied.
 
-1.1 The change
+2.1 The change
 --------------
 
 The patch and its layout are recorded in ``runs/eco_first.rst`` (run M1)
@@ -50,7 +175,7 @@ timing after the change             setup +37.3 ps, hold +3.0 ps at the worst en
 run time                            2 min 30 s for ``make eco``
 =================================== ================================================
 
-1.2 Checks and results
+2.2 Checks and results
 ----------------------
 
 Release 1.3.1 is commit 338a64f. It was signed off by ``make signoff
@@ -99,7 +224,7 @@ simulation checks' time-out was raised from 600 s to 1,800 s for run F8
 simulation beside a sign-off of 12 threads. That simulation took 571 s in
 run F8.
 
-1.3 Not checked
+2.3 Not checked
 ---------------
 
 Everything listed for release 1.3 holds. In addition, the patched bench
@@ -111,7 +236,7 @@ registers by name and hold ``scan_en`` low, so the scan paths are compared
 only by sign-off's own scan-free equivalence and by the scan shift
 simulation of the base.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 is release 1.2's design with spare cells in every level, and
@@ -122,9 +247,9 @@ signoff SIGNOFF_RELEASE=1`` on a clean checkout of commit 3daba96, in which
 the sign-off command ran whole at every level against its release bars and
 ended SIGNOFF PASS, and the project's own checks passed, the later of them
 run again in the same build after the run's make process was stopped
-(``runs/signoff_make_fifth.txt``, run F6, and section 2.3).
+(``runs/signoff_make_fifth.txt``, run F6, and section 3.3).
 
-2.1 Changes from release 1.2
+3.1 Changes from release 1.2
 ----------------------------
 
 The changes are listed in the following table with their reasons. The run
@@ -138,14 +263,14 @@ spare cells in every level     a change after tape-out is made in metal and    3
 (plan, section 14)             via layers alone                                3.9% of the lane pair's, statistics' and top's
                                                                                cells)
 layouts extracted by OpenROAD  the router's own extraction read the top's M7   the flow's clock arrivals equal sign-off's at
-from their DEF, with the kit's clock trunks with up to 15% less capacitance,   every clock sink (section 2.3)
+from their DEF, with the kit's clock trunks with up to 15% less capacitance,   every clock sink (section 3.3)
 cut resistances                the clk tree 5.8 ps early
 crossing hold margin 0 ps      it stood for that extraction difference alone   no extra delay cells between the two clocks
 slew and load repaired after   a delay cell in front of a memory pin of        the final stage of every level stops on a
 the trim where a pin is over   statistics missed the slew limit once routed    pin over its limit
 ============================== =============================================== ==============================================
 
-2.2 Results beside release 1.2
+3.2 Results beside release 1.2
 ------------------------------
 
 The figures of release 1.3 beside those of release 1.2 are given in the
@@ -191,11 +316,11 @@ into its counter memories, and the top's rises to +62.7 ps. The top's
 ``clk`` registers come 16 ps later at the slow corner, within the plan's
 aim of 290 ps, because the layout now reads its trunks as sign-off does.
 
-2.3 Checks and results
+3.3 Checks and results
 ----------------------
 
 The checks of run F6 are given in the following table. The hand-off views
-are those of section 5.1, built from release 1.3's files, and the flat
+are those of section 6.1, built from release 1.3's files, and the flat
 timing record of the final layouts is
 ``runs/impairment_engine_flat_timing_seventh.txt``.
 
@@ -241,15 +366,15 @@ were then run again in the same checkout and build folder
 Every routed DEF of run F6 equals that of run K7, and the partitions' GDS
 equal those of run F7 byte for byte. CI ran on clean clones of commits
 7fccd14 (544 s) and cbd286c (699 s) with an empty HOME, 11 of 11 each.
-The release run F8 of release 1.3.1 (section 1.2) rebuilt release 1.3's
+The release run F8 of release 1.3.1 (section 2.2) rebuilt release 1.3's
 layouts equal to run F6's byte for byte, and ran release 1.3's sign-off at
 every level and every own check on them in one run without a stop, all
 passing with the figures of the table above.
 
-2.4 Not checked
+3.4 Not checked
 ---------------
 
-Everything listed for release 1.2 (section 3.4) still holds but its item
+Everything listed for release 1.2 (section 4.4) still holds but its item
 on the crossing margin, which the extraction closes. In addition:
 
 * The spare cells were not timed, since they are tied and unread, and a
@@ -269,7 +394,7 @@ on the crossing margin, which the extraction closes. In addition:
   two cells where 549 did (``runs/delay_cells_second.rst``, run D3, made
   after the release run). The cause of the growth was not traced.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is release 1.1's design with clock trees built to a plan, the
@@ -282,7 +407,7 @@ off by ``make signoff SIGNOFF_RELEASE=1`` on a clean checkout of commit
 its release bars and ended SIGNOFF PASS, and the project's own checks
 passed (``runs/signoff_make_fourth.txt``, run F5).
 
-3.1 Changes from release 1.1
+4.1 Changes from release 1.1
 ----------------------------
 
 The changes are listed in the following table with their reasons. The run
@@ -312,7 +437,7 @@ trees, the top's margin 6 ps   1), and the top's shorter branches take less    b
                                OCV
 ============================== =============================================== ==============================================
 
-3.2 Results beside releases 1.1 and 1.0
+4.2 Results beside releases 1.1 and 1.0
 ---------------------------------------
 
 The figures of the three releases are given in the following table, each
@@ -341,11 +466,11 @@ clock network, lane pair /      -                      7.43 / 3.24 / 7.56     8.
 statistics / top, mW
 =============================== ====================== ====================== ======================
 
-3.3 Checks and results
+4.3 Checks and results
 ----------------------
 
 The checks of run F5 are given in the following table. The hand-off views
-are those of section 5.1, built from release 1.2's files, and the flat
+are those of section 6.1, built from release 1.2's files, and the flat
 timing record of the final layouts is
 ``runs/impairment_engine_flat_timing_sixth.txt``.
 
@@ -381,7 +506,7 @@ The record of run F5 is ``runs/signoff_make_fourth.txt``. CI ran on a clean
 clone of commit d5e32b0, whose design and flow files are those of the
 release commit, with an empty HOME, in 576 s.
 
-3.4 Not checked
+4.4 Not checked
 ---------------
 
 Everything listed in sections 4.4 and 5.3 still holds for release 1.2 but
@@ -402,7 +527,7 @@ trim closes down to the cells within its margin. In addition:
 * Runs E1 to E21 of the tree settings ran a copy of the tree stage that is
   not in the repository, on placement estimates.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is release 1.0's design with the hold delay cells removed at
@@ -414,7 +539,7 @@ sign-off command ran whole at every level against its release bars and
 ended SIGNOFF PASS, and the project's own checks passed
 (``runs/signoff_make_third.txt``, run F3).
 
-4.1 Changes from release 1.0
+5.1 Changes from release 1.0
 ----------------------------
 
 The changes are listed in the following table with their reasons. The run
@@ -439,7 +564,7 @@ the top's ECO reads its        the ECO saw the ``axi_clk`` tree 10 ps early    h
 extraction back by corner      and left the crossing at 1.2 ps
 ============================== =============================================== ==============================================
 
-4.2 Results beside release 1.0
+5.2 Results beside release 1.0
 ------------------------------
 
 The figures of both releases are given in the following table, each from
@@ -459,7 +584,7 @@ partitions from the top's mean  -0.1 to +8.4 ps (slow)       -1.8 to +0.6 ps (sl
 ``clk`` insertion, slow / fast  313.9 / 182.9 ps             360.2 / 209.9 ps
 =============================== ============================ ============================
 
-4.3 Checks and results
+5.3 Checks and results
 ----------------------
 
 The checks of run F3 are given in the following table. The hand-off views
@@ -499,7 +624,7 @@ The record of run F3 is ``runs/signoff_make_third.txt``. CI ran on a clean
 clone of commit 32ba10e, which changes only documents, records and the
 tool notes after 96a0c3c, with an empty HOME, in 494 s.
 
-4.4 Not checked
+5.4 Not checked
 ---------------
 
 Everything listed in section 5.3 still holds for release 1.1 but its last
@@ -511,7 +636,7 @@ item, which the chained budgets close. In addition:
   own constraints and, at the top, in flat timing, with the estimate that
   a path without its delay cells loses their delay and nothing else.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 of Headsail-IMP is the impairment engine ``impairment_engine``
@@ -525,7 +650,7 @@ project's own checks passed (``runs/signoff_make_second.txt``, run F2). The
 block is 218.592 by 438.480 um in ASAP7 and runs at 1.0 GHz, with an AXI
 clock of 500 MHz.
 
-5.1 Hand-off views
+6.1 Hand-off views
 ------------------
 
 The views are given in the following table. They are built from committed
@@ -553,7 +678,7 @@ block, and the lane pair's one budget set with its flat slacks at every
 instance. The flat timing record of the final layouts is
 ``runs/impairment_engine_flat_timing_fourth.txt``.
 
-5.2 Checks and results
+6.2 Checks and results
 ----------------------
 
 The checks of run F2 are given in the following table.
@@ -590,7 +715,7 @@ The record of run F2 is ``runs/signoff_make_second.txt``. CI ran on a
 clean clone of commit bdb4826, which adds the coverage check to CI and
 changes no design or flow file, with an empty HOME, in 512 s.
 
-5.3 Not checked
+6.3 Not checked
 ---------------
 
 The following were not checked, or were checked only in part:

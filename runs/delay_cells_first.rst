@@ -141,7 +141,7 @@ inputs that the top drives move from 20 to 105 ps to 10 to 25 ps:
 ``core_rst`` falls from 85 and 105 ps to 20 and 10 ps and ``cnt_req_*``
 from 45 to 15 ps, while ``acc_*`` and ``tw_*`` rise by 5 ps to the lane
 pair's own need and a few ps, so the top's padding shrinks with them. A reader with the requirements and the plan alone
-reviewed the chaining before run C6 (``doc/design_review.rst``, DR-18 to
+reviewed the chaining before run C6 (design review, DR-18 to
 DR-22), and its five findings were fixed first.
 
 2.3 Flat timing

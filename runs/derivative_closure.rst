@@ -1,10 +1,10 @@
 .. ============================================================================
-.. derivative_closure.rst : closure of the derivative's first pass, runs V7 to V9
+.. derivative_closure.rst : closure of the derivative's first pass, runs V7 to V11
 .. ============================================================================
 
-=================================================================
-Runs V7 to V9: closure of the derivative and release 1.4
-=================================================================
+==================================================================
+Runs V7 to V11: closure of the derivative and release 1.4
+==================================================================
 
 The derivative's first full pass (runs V5 and V6) signed off every level
 but left the top's view check failing, statistics' clock 11.1 ps after the
@@ -12,7 +12,8 @@ top's, 2,328 delay cells in the top's port classes, an unexplained power
 rise and one surviving mutant. Each item was traced on run V6's layouts
 (byte-equal to V5's) and fixed at its cause without a change of RTL or
 budget. Run V7 laid out the top again with the clock fix, run V8 every
-level with all fixes, and run V9 is the release run of release 1.4.
+level with all fixes, runs V9 and V10 are the release runs of release
+1.4, and run V11 renewed the top's record.
 
 1. Hand-off views
 =================
@@ -252,3 +253,99 @@ other cells: 6 clock buffers, 8 delay cells and repair buffers of nets
 that pass. The plan (section 15.4) gives why none of the top's logic
 belongs there. The spare groups lie 127 um from the top's logic strip,
 beyond the spares' reach of 120 um, and stay listed (design review, DW-10).
+
+8. Release runs V9 and V10
+==========================
+
+Run V9, ``make signoff-f512 SIGNOFF_RELEASE=1 SIGNOFF_RECORD=1`` on a
+clean clone of commit afce8d0, rebuilt every level to GDS and views from
+an empty build folder (the hand-off step passed in 647 s, with layouts
+equal to run V8's byte for byte) and passed the proofs in 1,189 s, but
+the sign-off command stopped each level's run at once.
+
+::
+
+    signoff run signoff/lane_pair_f512.toml --release --record -j 6 --out build/signoff/lane_pair_f512
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+A release run compares its figures with the record, which is written in a
+run of its own. V9 was stopped, and ``make signoff-f512`` now refuses the
+two settings together (commit 6143e68). Run V10 is the release run:
+``make signoff-f512 SIGNOFF_RELEASE=1 SIGNOFF_THREADS=6`` on a clean
+clone of commit 6143e68 with an empty build folder.
+
+Run V10 passed every step, 21 of 21 in 5,593 s. Its layouts equal run
+V8's byte for byte, and its partitions' run V6's. The summary lines
+follow (``runs/signoff_make_f512_release.txt``).
+
+::
+
+    signoff-lane_pair_f512       PASS   1512 s   SIGNOFF PASS lane_pair_f512: 28 passed
+    signoff-statistics_f512      PASS   1443 s   SIGNOFF PASS statistics_f512: 28 passed
+    formal                       PASS    966 s
+    signoff-impairment_engine_f512 PASS 2780 s   SIGNOFF PASS impairment_engine_f512: 30 passed
+    flat slow func: setup 24.0 ps, hold 17.8 ps, 0 port groups failing, 0 outside their budgets
+    flat fast shift: setup 980.5 ps, hold 1.5 ps, 0 port groups failing, 0 outside their budgets
+    top view check: 0 of the groups' times stated less in the view than flat   (kept, grounded)
+    power_split PASS  block 195.7 mW with each memory once at the limits' figure, sign-off 320.0 mW
+
+Each level's record check compared its figures with run V6's record and
+passed (16, 16 and 17 items). The figures of the first pass and of the
+release run are given in the following table.
+
+=================================== ================== ==================
+Figure                              V5 and V6          V10
+=================================== ================== ==================
+setup, slow (lane pair / statistics +15.9 / +23.9 /    +15.9 / +23.9 /
+/ top)                              +77.1 ps           +77.1 ps
+hold (lane pair / statistics / top) +4.4 / +4.4 /      +4.4 / +4.4 /
+                                    +5.8 ps            +5.6 ps
+flat timing, setup and hold         +24.0 / +1.8 ps    +24.0 / +1.5 ps
+partitions against the top's mean   -2.9 to +11.1 ps   -2.9 to +5.2 ps
+(slow)
+top's view check, least margin      -1.75 ps (fails)   +3.68 ps kept,
+                                                       +1.25 ps grounded
+top's port classes, delay cells     2,328              1,996
+top's placed cells with spares      24,790             24,446
+power, sign-off figure              320.1 mW           320.0 mW
+power, each memory once             195.8 mW           195.7 mW
+clock network, block                47.06 mW (V6)      47.06 mW
+IR drop, worst sum                  1.76%              1.76%
+=================================== ================== ==================
+
+``make clock-power`` on run V10 gave the top's own clock network 3.73 mW
+of tree cells and 5.25 mW of register clock pins, against 3.72 and 5.25 mW
+in run V6. The routed pictures of the three levels were made from run V10
+(``make f512-pictures``).
+
+Run V11 renewed the top's recorded figures in the release build, with
+``signoff run signoff/impairment_engine_f512.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions`` into a
+folder of its own. It wrote 15 figures of the top, five of them moved: cell area 3,516.24 to
+3,502.29 um^2, hold slack 5.75 to 5.56 ps, power 320.069 to 320.034 mW,
+setup slack 77.05 to 77.08 ps and wire length 213,854 to 213,661 um
+(``runs/signoff.csv``). The partitions' record was left as run V6 wrote
+it, since their layouts and figures equal V6's.
+
+9. Releases 1.3 and 1.3.1 and CI
+================================
+
+From a clean clone of commit afce8d0, ``make handoff`` and then ``make
+eco`` rebuilt release 1.3 and release 1.3.1's change with every routed
+DEF, GDS and netlist, and the change's synthesized netlist, equal to run
+F8's byte for byte (13 files); the change's SPEF differs in its date line
+alone. A first attempt, on commit 9966c71 with ``make -j2 handoff eco``, stopped, because the
+change's patch step started before the top's netlist existed, so the two
+targets are run one after the other. The sign-off of releases 1.3 and
+1.3.1 was not run again. CI (``.ci/run`` with an empty HOME and the lock
+beside the clone) passed 12 of 12 steps in 666 s on commit 0297db7.
+
+10. Not run
+===========
+
+* The delay cells were classified on run V8, not on V10, whose layouts
+  are equal.
+* The flow-state loop was timed on run V6's lane pair, equal to V10's.
+* No timing analyses crosstalk. The top's view is checked against the
+  coupling kept and grounded, and no other reading.
+

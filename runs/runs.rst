@@ -768,6 +768,83 @@ they are estimates. n/a marks a figure that the stage does not give.
      - 0
      - 3516
      - 24,790
+   * - V7
+     - cf91032
+     - impairment_engine_f512
+     - tree stage to GDS from V6's placement, statistics' branch sized; flow's figures
+     - +31.9
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - n/a
+     - 24,792
+   * - V8
+     - 460362a
+     - impairment_engine_f512
+     - every level to GDS and views, partitions equal to V6's, trim with removal first; flow's figures
+     - +31.9
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - n/a
+     - 24,446
+   * - V9
+     - afce8d0
+     - every derivative level
+     - make signoff-f512 SIGNOFF_RELEASE=1 SIGNOFF_RECORD=1: GDS and views, proofs passed; sign-off refused --release with --record, run stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - V10
+     - 6143e68
+     - lane_pair_f512
+     - release run of release 1.4 from an empty build folder, whole sign-off PASS against the release bars with the record check
+     - +15.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 3516
+     - 21,651
+   * - V10
+     - 6143e68
+     - statistics_f512
+     - release run of release 1.4, whole sign-off PASS against the release bars with the record check
+     - +23.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 2223
+     - 14,832
+   * - V10
+     - 6143e68
+     - impairment_engine_f512
+     - release run of release 1.4, whole sign-off PASS against the release bars with the record check, outline goal met
+     - +77.1
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 3502
+     - 24,446
+   * - V11
+     - 6143e68
+     - impairment_engine_f512
+     - the top's record renewed on V10's build (--record --only the recording checks)
+     - +77.1
+     - 0
+     - +5.6
+     - 0
+     - n/a
+     - 3502
+     - 24,446
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept
@@ -845,6 +922,10 @@ Record                                Decision
 ``derivative_first.rst``              runs V1 to V6: the derivative's first synthesis,
                                       floorplan and first full pass, signed off at every
                                       level
+``delay_cells_third.rst``             run D4: the trace of the derivative's west input
+                                      delay cells and their floor
+``derivative_closure.rst``            runs V7 to V9: the derivative's closure and its
+                                      release run, release 1.4
 ===================================== ======================================================
 
 Each routed level also has the excerpts of its sign-off reports
@@ -890,5 +971,8 @@ failed layouts of run V2 and the stopped sign-off run V4, are in
 ``derivative_first.rst``. V3's figures are the flow's own at the end of
 each level (hold at the fast corner). The derivative's sign-off logs are
 ``LEVEL_f512_signoff_first.txt`` and its flat timing table
-``impairment_engine_f512_flat_timing_first.txt``.
+``impairment_engine_f512_flat_timing_first.txt``. Runs V7 and V8 were made
+in copies of the derivative with the working tree at the commits given,
+V7 from V6's placement and V8 from an empty build folder, and run D4 read
+runs F8's and V6's layouts and made none.
 
