@@ -162,7 +162,7 @@ mapping rounds                      3: AOI21 and OAI21 barred, their spares lay
                                     over 120 um away
 spares used by region               AXI slave 64, its general groups 16, fan-out
                                     15, grid 2
-proof of the patch                  eqcheck, register by register: equivalent;
+proof of the patch                  equivalence, register by register: equal;
                                     a wrong patch (one NAND4 as NOR4): not
 nets routed again                   313 (97 new), 0 routing and 0 antenna
                                     violations

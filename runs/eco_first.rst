@@ -40,8 +40,8 @@ outputs.
 =========================
 
 The patch was mapped onto the spare logic types and proved equal, with the
-routed netlist around it, to the new netlist (eqcheck, register by
-register, ``scan_en`` held low). The first two mappings used AOI21 and
+routed netlist around it, to the new netlist (by the equivalence checker,
+register by register, ``scan_en`` held low). The first two mappings used AOI21 and
 OAI21, which only the general groups hold, and the assignment found 2 and
 then 3 of them over 120 um from their targets. Both types were barred and
 the third mapping was assigned. The following table gives the cells of
@@ -83,17 +83,17 @@ The following table gives the worst slack of each changed register input
 before and after the change, on the layout's own extraction, which equals
 sign-off's (run X1). Times are in ps.
 
-================================ ================ ================ ============ ============
-Register input                   Setup slow       Setup fast       Hold slow    Hold fast
-                                 before / after   before / after   bef. / aft.  bef. / aft.
-================================ ================ ================ ============ ============
+================================ ================ ================ ============= =============
+Register input                   Setup slow       Setup fast       Hold slow     Hold fast
+                                 before / after   before / after   bef. / aft.   bef. / aft.
+================================ ================ ================ ============= =============
 ``axi_bresp[0]``                 1264.4 / 686.9   1630.1 / 1387.2  107.3 / 115.9 45.2 / 48.8
 ``axi_bresp[1]``                 1269.8 / 680.5   1630.0 / 1384.3  121.8 / 120.9 51.8 / 51.8
 ``axi_bvalid``                   973.9 / 637.5    1069.8 / 1033.9  50.8 / 107.2  11.5 / 39.9
 ``axi_rdata[0]``                 1365.6 / 1380.3  1670.8 / 1688.9  141.0 / 126.8 65.5 / 56.0
 ``axi_rdata[1]``                 1449.4 / 1313.8  1718.6 / 1657.5  118.0 / 165.2 51.9 / 72.5
 ``write_waiting``                1345.4 / 945.5   1665.8 / 1503.3  129.1 / 165.8 57.4 / 74.9
-================================ ================ ================ ============ ============
+================================ ================ ================ ============= =============
 
 Every end of the design was timed after the change: setup +37.3 ps and
 hold +3.0 ps at worst (+39.1 and +2.6 ps before), with no slew, load or
