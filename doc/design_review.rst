@@ -777,7 +777,8 @@ statistics' ends. The findings are listed in the following table.
        margin where the trim keeps 6 ps.
      - The shortfall is given by port and the floor by the cells' delays
        in place, with the trim's margin and guard (plan 15.13).
-     - ``make delay-cells`` of run V8 and the release run.
+     - ``make delay-cells`` of run V8, whose layouts the release run V10
+       rebuilt byte for byte.
    * - DW-6
      - low
      - The lane pair's memory power per unit area rises 16%, twice
@@ -799,8 +800,8 @@ statistics' ends. The findings are listed in the following table.
      - The plan listed the derivative's replaced scripts but not the base
        scripts that the closure changed.
      - Listed, each with why the base's layouts do not move (plan 15.1).
-     - Releases 1.3 and 1.3.1 rebuilt from the release commit, byte-equal
-       to run F8.
+     - Releases 1.3 and 1.3.1 rebuilt from commit afce8d0, whose layout
+       scripts the release commit keeps, byte-equal to run F8.
    * - DW-9
      - low
      - The order of the branch sizing against the last hold repair and the

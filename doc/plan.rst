@@ -1141,8 +1141,9 @@ shares, each so that the base's layouts do not change: the sizing of a
 partition's own clock branch, which acts only beyond the 10 ps limit
 (15.8), the trim's new order, which only the derivative's settings
 select, and the flat timing's and view check's reading of coupling, which
-moves no cell. Releases 1.3 and 1.3.1 were rebuilt from the release
-commit with their layouts equal to run F8's byte for byte.
+moves no cell. Releases 1.3 and 1.3.1 were rebuilt from commit afce8d0,
+whose layout scripts release 1.4 keeps, with their layouts equal to run
+F8's byte for byte.
 The stage scripts are the base's, except for the five that the
 following table lists with their reason.
 
