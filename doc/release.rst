@@ -109,8 +109,9 @@ stands, since their layouts equal run V6's. From commit afce8d0 ``make
 handoff`` and ``make eco`` rebuilt releases 1.3 and 1.3.1 with every
 routed DEF, GDS and netlist, and the change's synthesized netlist, equal
 to run F8's byte for byte (13 files). Release 1.4's commit changes only
-``flow/derivative.mk`` after it, which no base layout step reads. CI passed 12 of 12 steps in 666 s on commit 0297db7,
-with the derivative's bench beside the base's.
+``flow/derivative.mk`` after it, which no base layout step reads. CI
+passed 12 of 12 steps in 666 s on commit 0297db7 and in 621 s on commit
+3f5023b, with the derivative's bench beside the base's.
 
 1.4 Not checked
 ---------------

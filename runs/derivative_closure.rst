@@ -338,7 +338,8 @@ alone. A first attempt, on commit 9966c71 with ``make -j2 handoff eco``, stopped
 change's patch step started before the top's netlist existed, so the two
 targets are run one after the other. The sign-off of releases 1.3 and
 1.3.1 was not run again. CI (``.ci/run`` with an empty HOME and the lock
-beside the clone) passed 12 of 12 steps in 666 s on commit 0297db7.
+beside the clone) passed 12 of 12 steps in 666 s on commit 0297db7, and
+again in 621 s on commit 3f5023b, release 1.4's record.
 
 10. Not run
 ===========
