@@ -71,10 +71,12 @@ SIGNOFF_STEPS   := handoff route-impairment_engine signoff-lane_pair+signoff-sta
                    slvt-share+utilization+channel-widths+ir-split+spare-cells extraction-compare
 
 # SIGNOFF_RELEASE=1 runs each level against the release bars, with nothing
-# left open
+# left open, and SIGNOFF_RECORD=1 renews each level's figures in
+# runs/signoff.csv (the change's levels in its patched copy)
 SIGNOFF_RELEASE ?=
 $(foreach level,$(LEVELS),$(eval signoff-$(level): ; \
-    signoff run signoff/$(level).toml $$(if $$(SIGNOFF_RELEASE),--release) -j $$(SIGNOFF_THREADS) --out build/signoff/$(level)))
+    signoff run signoff/$(level).toml $$(if $$(SIGNOFF_RELEASE),--release) $$(if $$(SIGNOFF_RECORD),--record) \
+        -j $$(SIGNOFF_THREADS) --out build/signoff/$(level)))
 
 # The simulations take the routed netlists
 signoff:

@@ -66,7 +66,8 @@
       "+test=reset_axi",
       "+test=arrival",
       "+test=aging",
-      "+test=axi_map"
+      "+test=axi_map",
+      "+test=idle_wrap"
     ]
   },
   "spec": "doc/interface.rst",

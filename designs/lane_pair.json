@@ -54,7 +54,8 @@
       "+test=reset_axi",
       "+test=arrival",
       "+test=aging",
-      "+test=axi_map"
+      "+test=axi_map",
+      "+test=idle_wrap"
     ],
     "instance": "dut.u_lane_pair_0"
   },

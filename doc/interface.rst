@@ -408,11 +408,14 @@ at least F. The compare is made on forward distances from W, not on plain
 48-bit values, so it holds across the wrap of the arrival field at 2^48::
 
    e            = (stored[32:0] - W[32:0]) mod 2^33     (distance of the entry)
-   f            = (B - G) mod 2^48                      (distance of F)
+   f            = (B - G) mod 2^48                      (distance of F, in a walk)
+   f            = (B - T) mod 2^48 + (T - G) mod 2^48   (distance of F, in a rebuild)
    stored[32:0] = F[32:0]  when e < f,  unchanged otherwise
 
 The loss state is kept. A floor that lies 2^33 or more past W raises every
-entry. At the end of the walk ``G = B`` and the next walk starts. A walk that
+entry. T lies less than 2^31 past G, so the rebuild's f is the time from G
+to B also when an idle just under 2^48 ns leaves B a little behind T in the
+field. At the end of the walk ``G = B`` and the next walk starts. A walk that
 has every free cycle takes ``2 * FLOWS_PER_PORT`` slots (about 1.5 us at 256
 flows). AXI flow-state writes take free cycles from it, and each can lengthen
 the walk by up to two slots, because an entry whose write cycle is taken is
@@ -421,10 +424,11 @@ read and its write, because that packet writes the entry itself. The walk
 only raises releases to below every later arrival, so it changes no verdict
 and no counter.
 
-Gap rule. A descriptor with ``(A - G) mod 2^48 >= 2^31`` is held before
-acceptance. The port waits until it has no packet in flight, abandons the walk
-in progress, runs one walk with ``B = A``, sets ``G = T = A`` and then accepts
-the descriptor. The hold lasts about one walk.
+Gap rule. A descriptor with ``(A - G) mod 2^48 >= 2^31`` or
+``(A - T) mod 2^48 >= 2^31`` is held before acceptance. The port waits until
+it has no packet in flight, abandons the walk in progress, runs one walk with
+``B = A`` (the rebuild), sets ``G = T = A`` and then accepts the descriptor.
+The hold lasts about one walk.
 
 5.6 Counters
 ------------

@@ -124,11 +124,11 @@ eco-project:
 # that it was judged with, and the top's levels check compares them.
 $(foreach level,lane_pair statistics,$(eval signoff-eco-$(level): ; \
     cd $$(ECO_PROJECT) && signoff run signoff/$(level).toml $$(if $$(SIGNOFF_RELEASE),--release) \
-        -j $$(SIGNOFF_THREADS) --out build/signoff/$(level)_eco))
+        $$(if $$(SIGNOFF_RECORD),--record) -j $$(SIGNOFF_THREADS) --out build/signoff/$(level)_eco))
 
 signoff-eco:
 	cd $(ECO_PROJECT) && signoff run signoff/impairment_engine_eco.toml $(if $(SIGNOFF_RELEASE),--release) \
-	    -j $(SIGNOFF_THREADS) --out build/signoff/impairment_engine_eco
+	    $(if $(SIGNOFF_RECORD),--record) -j $(SIGNOFF_THREADS) --out build/signoff/impairment_engine_eco
 
 # Lock, design and bench of the change, as CI runs them
 bench-eco: eco-project

@@ -231,16 +231,26 @@ def release_update(stored, arrival, delay, reorder_allowed):
     return release, reordered, (arrival + high_water) & MASK33
 
 
-def rebuild_entry(stored, floor_g, bound):
-    """One walk step: reconstruct around G, raise to at least bound - 2^31."""
+def rebuild_entry(stored, floor_g, bound, span=None):
+    """One walk step: reconstruct around G, raise to at least bound - 2^31.
+
+    span is the time from G to the bound. A walk takes it as (B - G) mod
+    2^48, and a rebuild passes (B - T) mod 2^48 + (T - G) mod 2^48.
+    """
     base = (floor_g - AGING_MARGIN) & MASK48
     position = (entry_release(stored) - base) & MASK33
-    minimum = (bound - floor_g) & MASK48
+    minimum = (bound - floor_g) & MASK48 if span is None else span
     raised = max(position, minimum)
     return entry(entry_state(stored), base + raised)
 
 
-def gap_required(arrival, floor_g):
+def rebuild_span(arrival, latest, floor_g):
+    return ((arrival - latest) & MASK48) + ((latest - floor_g) & MASK48)
+
+
+def gap_required(arrival, floor_g, latest=None):
+    if latest is not None and (arrival - latest) & MASK48 >= AGING_MARGIN:
+        return True
     return (arrival - floor_g) & MASK48 >= AGING_MARGIN
 
 
@@ -298,9 +308,9 @@ class Port:
         self.walk_bound = arrival
         self.initialised = True
 
-    def walk(self, bound):
+    def walk(self, bound, span=None):
         self.walk_bound = bound
-        self.entries = [rebuild_entry(value, self.floor_g, bound) for value in self.entries]
+        self.entries = [rebuild_entry(value, self.floor_g, bound, span) for value in self.entries]
         self.floor_g = bound
 
     def prepare(self, arrival):
@@ -308,8 +318,8 @@ class Port:
         if not self.initialised:
             self.initialise(arrival)
             return "initialise"
-        if gap_required(arrival, self.floor_g):
-            self.walk(arrival)
+        if gap_required(arrival, self.floor_g, self.latest_arrival):
+            self.walk(arrival, rebuild_span(arrival, self.latest_arrival, self.floor_g))
             self.latest_arrival = arrival
             return "gap"
         return ""

@@ -475,6 +475,23 @@ def test_gap_rebuild_across_48_bit_wrap():
     assert m.release_update(rebuilt, arrival, 10, False)[0] == arrival + 10
 
 
+def test_idle_just_under_wrap_is_held_and_rebuilt():
+    points = [3_000_000_000 + 4_600_000 * j for j in range(m.POINTS)]
+    assert not m.gap_required(1000 + (1 << 30) - 1, 1000)
+    assert m.gap_required(1000 + (1 << 30) - 1, 1000, 1000 + (1 << 30))
+    for short_of in (1, 1000, 1 << 20, 1 << 26):
+        engine = engine_with_tables(points=points)
+        arrival = 1000
+        for i in range(256):
+            arrival += 1 << 22
+            engine.accept(0, descriptor(flow=7 if i % 2 else 8 + i % 16, arrival=arrival))
+        arrival = (arrival + (1 << 48) - short_of) & m.MASK48
+        engine.delay_tables.load_distribution(0, linear_points())
+        verdict = engine.accept(0, descriptor(flow=7, arrival=arrival))
+        assert verdict.rebuild == "gap"
+        assert verdict.release == (arrival + verdict.delay) & m.MASK48
+
+
 def test_idle_flow_across_gap_is_walk_dependent():
     engine = engine_with_tables(points=[0] + [m.MASK32] * 255)
     engine.ports[0].generator = generator_giving(u_delay=0xFF00)

@@ -47,6 +47,7 @@ module descriptor_port #(
     logic        open_sampled;
     logic        open_before;
     logic [47:0] floor_sampled;
+    logic [47:0] latest_arrival;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -94,13 +95,15 @@ module descriptor_port #(
     logic        open_rising;
     logic        hold_outstanding;
     logic [16:0] distance_high;
+    logic [16:0] idle_high;
     logic        gap;
     logic        need_hold;
     logic        can_accept;
 
     assign open_rising   = open_sampled & ~open_before;
     assign distance_high = acc_arrival[47:31] - floor_sampled[47:31] - 17'(acc_arrival[30:0] < floor_sampled[30:0]);
-    assign gap           = |distance_high;
+    assign idle_high     = acc_arrival[47:31] - latest_arrival[47:31] - 17'(acc_arrival[30:0] < latest_arrival[30:0]);
+    assign gap           = (|distance_high) | (|idle_high);
     assign need_hold     = core_ready & valid_sampled & ~hold_outstanding & (~initialised | (open_sampled & gap));
     assign can_accept    = core_ready & valid_sampled & ~hold_outstanding & initialised & open_sampled & ~gap & fifo_room;
 
@@ -119,6 +122,15 @@ module descriptor_port #(
             if (open_rising) begin
                 initialised <= 1'b1;
             end
+        end
+    end
+
+    // Latest accepted arrival, T. An idle just under 2^48 ns leaves A - G small
+    // modulo 2^48, so the gap is also measured from T. A hold loads the held
+    // arrival, because the initialization or rebuild that follows sets T to it.
+    always_ff @(posedge clk) begin
+        if ((decide & need_hold) | acc_valid) begin
+            latest_arrival <= acc_arrival;
         end
     end
 

@@ -265,10 +265,26 @@ module flow_state_unit #(
         span_window_low <= 33'(floor_bound - 48'h0000_8000_0000);
     end
 
+    // A rebuild after an idle just under 2^48 ns has B a little behind T in the
+    // field, so B - G wraps to a small value. T lies within 2^31 of G, and the
+    // rebuild then raises every entry once (B - T) + (T - G) reaches 2^48.
+    logic [47:0] idle_span;
+    logic [47:0] lag_span;
+    logic [48:0] rebuild_span;
+    logic        rebuild_wrap;
+
+    always_ff @(posedge clk) begin
+        idle_span <= bound - latest_arrival;
+        lag_span  <= latest_arrival - floor_bound;
+    end
+
+    assign rebuild_span = {1'b0, idle_span} + {1'b0, lag_span};
+    assign rebuild_wrap = (mode == MODE_REBUILD) && rebuild_span[48];
+
     always_ff @(posedge clk) begin
         walk_window_low <= span_window_low;
         walk_limit      <= {1'b0, span_window_low} + {1'b0, span_low[32:0]};
-        walk_all        <= (span_high != {14'd0, span_low[33]});
+        walk_all        <= (span_high != {14'd0, span_low[33]}) || rebuild_wrap;
     end
 
     // Hold request input register

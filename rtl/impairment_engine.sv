@@ -324,7 +324,9 @@ module impairment_engine #(
     assign bus_link[0] = bus_in;
     assign bus_out     = bus_link[4];
 
-    lane_pair u_lane_pair_0 (
+    lane_pair #(
+        .FLOWS_PER_PORT (FLOWS_PER_PORT)
+    ) u_lane_pair_0 (
         .clk               (clk),
         .core_rst          (core_rst),
         .acc_valid         (acc_valid[1:0]),
@@ -359,7 +361,9 @@ module impairment_engine #(
         .scan_out          (lane_scan_out[3:0])
     );
 
-    lane_pair u_lane_pair_1 (
+    lane_pair #(
+        .FLOWS_PER_PORT (FLOWS_PER_PORT)
+    ) u_lane_pair_1 (
         .clk               (clk),
         .core_rst          (core_rst),
         .acc_valid         (acc_valid[3:2]),
@@ -394,7 +398,9 @@ module impairment_engine #(
         .scan_out          (lane_scan_out[7:4])
     );
 
-    lane_pair u_lane_pair_2 (
+    lane_pair #(
+        .FLOWS_PER_PORT (FLOWS_PER_PORT)
+    ) u_lane_pair_2 (
         .clk               (clk),
         .core_rst          (core_rst),
         .acc_valid         (acc_valid[5:4]),
@@ -429,7 +435,9 @@ module impairment_engine #(
         .scan_out          (lane_scan_out[11:8])
     );
 
-    lane_pair u_lane_pair_3 (
+    lane_pair #(
+        .FLOWS_PER_PORT (FLOWS_PER_PORT)
+    ) u_lane_pair_3 (
         .clk               (clk),
         .core_rst          (core_rst),
         .acc_valid         (acc_valid[7:6]),
@@ -467,7 +475,9 @@ module impairment_engine #(
     // ---------------------------------------------------------------------------
     // Statistics
     // ---------------------------------------------------------------------------
-    statistics u_statistics (
+    statistics #(
+        .FLOWS_PER_PORT (FLOWS_PER_PORT)
+    ) u_statistics (
         .clk           (clk),
         .core_rst      (core_rst),
         .evt_valid     (evt_valid),

@@ -57,7 +57,9 @@ module impairment_engine_tb;
     logic [23:0]    scan_in = '0;
     logic [23:0]    scan_out;
 
-    impairment_engine dut (
+    impairment_engine #(
+        .FLOWS_PER_PORT (FLOWS)
+    ) dut (
         .clk                (clk),
         .axi_clk            (axi_clk),
         .rst_n              (rst_n),
@@ -2619,6 +2621,38 @@ module impairment_engine_tb;
         final_counters(40, 1'b1);
     endtask
 
+    // =========================================================================
+    // Test: an idle just under 2^48 ns while the walk bound lags
+    // =========================================================================
+    // Within the first walk after initialization, steps of 2^22 ns move T
+    // about 2^30 ns past G, and flow 7 keeps a release about 2^32 ns ahead.
+    // An idle of 2^48 ns less x, with x below T - G, is an idle of 2^31 ns or
+    // more, so flow 7's next packets leave at their arrival plus their own
+    // delay.
+    task automatic test_idle_wrap();
+        longint short_of [PORTS];
+        start_run(200000);
+        load_loss_row(0, loss_value(0, 0, 0, 0));
+        make_distribution(0, SHAPE_SMALL);
+        make_distribution(1, SHAPE_LARGE);
+        load_distribution(0);
+        load_distribution(1);
+        short_of = '{64'd1, 64'd1000, 64'd1 << 20, 64'd1 << 26, 64'd2, 64'd999, 64'd1 << 16, 64'd1 << 24};
+        for (int p = 0; p < PORTS; p++) begin
+            for (int i = 0; i < 256; i++) begin
+                arrival_now[p] = arrival_now[p] + (64'd1 << 22);
+                send(p, make_desc(p, (i % 2) ? 7 : 8 + i % 16, arrival_now[p], 0, 1, 1'b0));
+            end
+            arrival_now[p] = arrival_now[p] + (64'd1 << 48) - short_of[p];
+            for (int i = 0; i < 8; i++) begin
+                send(p, make_desc(p, 7, arrival_now[p], 0, 0, 1'b0));
+                arrival_now[p] = arrival_now[p] + 3;
+            end
+        end
+        wait_all_idle(20000);
+        final_counters(24, 1'b1);
+    endtask
+
     // Every presented descriptor is taken within two slots
     task automatic expect_no_holds();
         bit busy;
@@ -2958,6 +2992,7 @@ module impairment_engine_tb;
             "reset_axi":     test_reset_axi();
             "arrival":       test_arrival();
             "aging":         test_aging();
+            "idle_wrap":     test_idle_wrap();
             "axi_map":       test_axi_map();
             default:         fail($sformatf("unknown test %s", test_name));
         endcase

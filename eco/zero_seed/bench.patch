@@ -1,6 +1,6 @@
 --- a/tb/impairment_engine_tb.sv
 +++ b/tb/impairment_engine_tb.sv
-@@ -1312,6 +1312,13 @@
+@@ -1314,6 +1314,13 @@
          mask = write_response_mask(d, strobe, (d.region == REG_FLOW_STATE) ? port_initialised[d.port] : 1'b1);
          commit = (d.region == REG_LOSS && d.word == 1)
                || ((d.region == REG_DELAY0 || d.region == REG_DELAY1 || d.region == REG_SEED) && d.word == 3);
@@ -14,7 +14,7 @@
          log_index = -1;
          clear_index = -1;
          start_edge = edge_count + 1;
-@@ -2913,7 +2920,7 @@
+@@ -2947,7 +2954,7 @@
          end
          aw_w_order = 0;
  
@@ -23,7 +23,7 @@
          begin
              rng_t zero;
              zero.s0 = 64'h0;
-@@ -2940,6 +2947,84 @@
+@@ -2974,6 +2981,84 @@
      endtask
  
      // =========================================================================
@@ -108,9 +108,9 @@
      // Run selection
      // =========================================================================
      initial begin
-@@ -2959,6 +3044,7 @@
-             "arrival":       test_arrival();
+@@ -2994,6 +3079,7 @@
              "aging":         test_aging();
+             "idle_wrap":     test_idle_wrap();
              "axi_map":       test_axi_map();
 +            "seed_rule":     test_seed_rule();
              default:         fail($sformatf("unknown test %s", test_name));

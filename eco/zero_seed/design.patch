@@ -13,12 +13,12 @@
      ],
      "inc": [],
      "data": [],
-@@ -66,7 +66,8 @@
-       "+test=reset_axi",
+@@ -67,7 +67,8 @@
        "+test=arrival",
        "+test=aging",
--      "+test=axi_map"
-+      "+test=axi_map",
+       "+test=axi_map",
+-      "+test=idle_wrap"
++      "+test=idle_wrap",
 +      "+test=seed_rule"
      ]
    },
@@ -38,12 +38,12 @@
      ],
      "inc": [],
      "data": [],
-@@ -54,7 +54,8 @@
-       "+test=reset_axi",
+@@ -55,7 +55,8 @@
        "+test=arrival",
        "+test=aging",
--      "+test=axi_map"
-+      "+test=axi_map",
+       "+test=axi_map",
+-      "+test=idle_wrap"
++      "+test=idle_wrap",
 +      "+test=seed_rule"
      ],
      "instance": "dut.u_lane_pair_0"
@@ -63,12 +63,12 @@
      ],
      "inc": [],
      "data": [],
-@@ -54,7 +54,8 @@
-       "+test=reset_axi",
+@@ -55,7 +55,8 @@
        "+test=arrival",
        "+test=aging",
--      "+test=axi_map"
-+      "+test=axi_map",
+       "+test=axi_map",
+-      "+test=idle_wrap"
++      "+test=idle_wrap",
 +      "+test=seed_rule"
      ],
      "instance": "dut.u_statistics"
