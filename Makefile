@@ -21,6 +21,7 @@ include flow/formal.mk
 include scripts/checks.mk
 include scripts/clock_checks.mk
 include scripts/extraction.mk
+include scripts/bench_f128.mk
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -68,7 +69,7 @@ SIGNOFF_STEPS   := handoff route-impairment_engine signoff-lane_pair+signoff-sta
                    signoff-impairment_engine+signoff-eco-lane_pair+signoff-eco-statistics \
                    signoff-eco+eco-views+scan-shift-lane_pair+scan-shift-statistics+scan-shift-impairment_engine \
                    reset-x+reset-x-netlist+flat-timing+clock-report+top-view-check \
-                   slvt-share+utilization+channel-widths+ir-split+spare-cells extraction-compare
+                   slvt-share+utilization+channel-widths+ir-split+spare-cells+instance-widths+bench-f128 extraction-compare
 
 # SIGNOFF_RELEASE=1 runs each level against the release bars, with nothing
 # left open, and SIGNOFF_RECORD=1 renews each level's figures in
@@ -91,7 +92,7 @@ signoff:
 CI_PLACEMENT       ?= place-lane_pair
 CI_PLACED_NETLIST  ?= build/lane_pair/place/lane_pair.v
 CI_FLOORPLAN_CHECK ?= check-floorplan
-CI_STEPS := bench-lane_pair+bench-statistics+bench-impairment_engine+bench-eco+bench-f512 mutants \
+CI_STEPS := bench-lane_pair+bench-statistics+bench-impairment_engine+bench-eco+bench-f512+instance-widths+bench-f128 mutants \
             $(CI_PLACEMENT) equivalence-lane_pair \
             early-lane_pair+early-statistics+early-impairment_engine $(CI_FLOORPLAN_CHECK)
 
@@ -127,6 +128,8 @@ help:
 	@echo "extraction-compare     the top's extraction against sign-off's, net by net and at every clock sink"
 	@echo "top-view-check         the top's timing views against flat timing at every port"
 	@echo "formal, formal-demos   the proofs of formal/ on the checkout's RTL; each property failing on a patch"
+	@echo "instance-widths        every partition's and the top's ports against the widths their parents give them"
+	@echo "bench-f128             every bench run on the RTL, with the bench at 128 flows set at the top alone"
 	@echo "Tools and their own targets: tools/README.rst; layout stages: flow/flow.mk"
 
 SIGNOFF_PHONY := signoff $(addprefix signoff-,$(LEVELS))

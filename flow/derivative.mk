@@ -54,7 +54,7 @@ $(foreach level,$(F512_LEVELS),$(eval signoff-$(level): ; \
 F512_SIGNOFF_STEPS := handoff signoff-lane_pair_f512+signoff-statistics_f512+formal \
                       signoff-impairment_engine_f512+scan-shift-lane_pair+scan-shift-statistics+scan-shift-impairment_engine \
                       reset-x+reset-x-netlist+flat-timing+clock-report+top-view-check+top-view-check-grounded \
-                      slvt-share+utilization+channel-widths+ir-split+power-split+spare-cells extraction-compare
+                      slvt-share+utilization+channel-widths+ir-split+power-split+spare-cells+instance-widths extraction-compare
 
 signoff-f512: f512-project
 	@$(MAKE) --no-print-directory -C $(F512_PROJECT) signoff SIGNOFF_STEPS="$(F512_SIGNOFF_STEPS)" SIGNOFF_RUN_SUFFIX=_f512

@@ -34,6 +34,19 @@ own-checks:
 .PHONY: own-checks $(OWN_CHECKS)
 
 # -----------------------------------------------------------------------------
+# Instance widths
+# -----------------------------------------------------------------------------
+# Each partition and the top are built alone, so their ports must have the
+# widths that their parents give them. Needs only the sources.
+instance-widths:
+	@mkdir -p $(OWN_CHECKS_DIR); \
+	python3 scripts/instance_widths.py --lef-dir $(PLATFORM_DIR)/lef --work $(OWN_CHECKS_DIR)/instance_widths \
+	    > $(OWN_CHECKS_DIR)/instance_widths.log 2>&1; \
+	status=$$?; cat $(OWN_CHECKS_DIR)/instance_widths.log; exit $$status
+
+.PHONY: instance-widths
+
+# -----------------------------------------------------------------------------
 # Spare cells
 # -----------------------------------------------------------------------------
 # Spare cells of every level by type, their distance from the logic and
