@@ -243,15 +243,16 @@ Time is divided into slots of three ``clk`` cycles, and each port has one
 accept edge per slot. The even ports (0, 2, 4, 6) share one accept edge, and
 the odd ports accept one cycle after them. The third cycle of the slot is kept
 for table writes. ``desc_ready[p]`` is a register output and is 1 for at most
-the one cycle that ends at an accept edge of port p. It is 1 only when all of
-the following hold:
+the one cycle that ends at an accept edge of port p. It is 1 exactly when all
+of the following hold:
 
 * ``desc_valid[p]`` was 1 at the edge two edges before the accept edge,
 * the core is ready and port p's flow state is initialized,
 * no initialization or rebuild of port p is running or pending,
 * the gap rule of section 5.5 does not hold the descriptor,
 * port p's verdict FIFO can take a verdict for every descriptor already
-  accepted and for this one.
+  accepted and for this one. A verdict transferred at edge t frees its place
+  for accept edges from t + 2 on.
 
 A descriptor first seen valid one edge before an accept edge, or at the
 accept edge itself, waits for the next slot. Under sustained traffic the next
@@ -489,8 +490,10 @@ more.
 The response codes are OKAY 00, SLVERR 10 and DECERR 11. An access refused by
 one of these rules changes nothing, and the read data of every error response
 is 0. While the core is not ready, the slave holds ``axi_awready``,
-``axi_wready`` and ``axi_arready`` at 0. A request that a core reset meets
-while the core carries it out is answered as section 7 gives.
+``axi_wready`` and ``axi_arready`` at 0. A request that meets no reset is
+answered within 21 ``axi_clk`` cycles of its last transfer (AR, or the later
+of AW and W). A request that a core reset meets while the core carries it out
+is answered as section 7 gives.
 
 6.2 Address map
 ---------------
@@ -520,7 +523,11 @@ The STATUS register is laid out as the following table gives.
 ======= ===================================================
 Bits    Meaning
 ======= ===================================================
-[7:0]   bit p is 1 when port p's flow state is initialized
+[7:0]   bit p is 1 when port p's flow state is initialized. It reads 1,
+        and a flow-state write to port p is not answered SLVERR for it,
+        in every request whose last transfer is at an ``axi_clk`` edge
+        no earlier than three ``clk`` cycles before port p's first
+        accept edge, and 0 in every earlier request
 [8]     core ready (counters cleared and default seeds loaded)
 [31:9]  0
 ======= ===================================================
@@ -666,7 +673,8 @@ one.
        address or only the data has been transferred by then waits for its
        other half, and is carried out as usual once the core is ready.
        Whether a row, seed, flow state or clear answered SLVERR was written
-       is free.
+       is free. A request answered as usual took effect before the reset,
+       which undoes it.
    * - AXI reset in mid-transfer
      - The response is not sent, and whether the request was carried out is
        free. An acknowledge from the core left over from before the reset
