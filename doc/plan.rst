@@ -222,8 +222,10 @@ walk's write cycle the entry is read again. The walk skips an entry whose
 flow has a packet read at R or R+3 around the walk's own read, because that
 packet's write would otherwise overwrite it. The gap is measured from G, so
 the bound of a completed walk always lies behind the arrival being checked,
-and the hold and rebuild start when ``A - G`` reaches 2^31 ns.
-``port_floor`` carries G to the top, where the compare is made.
+and from T, because an idle just under 2^48 ns leaves ``A - G`` small
+modulo 2^48. The hold and rebuild start when either reaches 2^31 ns.
+``port_floor`` carries G to the top, where the compare is made, and each
+descriptor port keeps its own copy of T.
 
 The walk's compare works on forward distances from the window base
 ``W = G - 2^31``, as the specification gives. Because B and G change only at
@@ -231,7 +233,9 @@ the start and end of a walk, two register stages form the limit
 ``W + (B - G)`` and split the span ``B - G`` at bit 33. The write cycle then
 compares the stored bits once against that limit, with the wrap below W
 deciding how the result is read, and a span of 2^33 or more raises every
-entry.
+entry. T lies less than 2^31 past G, so a rebuild, whose B is the held
+arrival, also raises every entry when ``(B - T) + (T - G)`` carries past
+2^48, each difference taken modulo 2^48.
 
 5.4 Bus station and generators
 ------------------------------
