@@ -822,3 +822,64 @@ The reader also recomputed the memory counts and their power at the
 specification's figures, the outline and statistics' offsets, the areas
 beyond its ends, the clock table's offsets against the 10 ps aim, the IR
 split and the channels, and found no fault in them.
+
+
+9. Review of the repaired gap rule
+==================================
+
+The gap rule was found to miss an idle just under 2^48 ns, which wraps
+``(A - G) mod 2^48`` below 2^31, and the rebuild's span wrapped the same
+way. The repair measures the gap from T as well, and a rebuild raises every
+entry when ``(B - T) mod 2^48 + (T - G) mod 2^48`` reaches 2^33 (the plan,
+section 5.3, and the interface specification, section 5.5). A reader who
+had no part in the repair, with the requirements and the plan alone, worked
+idles of 2^31, 2^33, 2^48 - 2^31 and 2^48 - x ns (x below, equal to and
+above T - G), bursts that move T far from G, the largest steps that pass,
+walk ends, an abandoned walk, a core reset and reorder-allowed flows
+through it, and found T less than 2^31 past G wherever the rule reads it.
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - DI-1
+     - high
+     - After a hold the top's copy of T holds the held arrival, so the
+       compare no longer holds the descriptor, and the plan named nothing
+       else that keeps it back while ``port_open`` is still seen high.
+       Accepted before the rebuild, a descriptor after an idle of
+       2^48 - 1,000 ns kept flow 5's release 3 s ahead.
+     - A hold stays outstanding until the port is seen to open again,
+       and no descriptor is accepted while it does (the descriptor port's
+       outstanding-hold flag). The lane pair's T is not loaded at the
+       hold. Stated in the plan, section 5.3.
+     - The bench's ``idle_wrap`` run (every port holds once and releases
+       at A + D) and the ``arrival`` run.
+   * - DI-2
+     - medium
+     - If ``port_open`` were seen high one stage before ``port_floor``
+       carries the new G, the compare would use the old G: a second
+       rebuild after a long idle, or an initialization that takes more
+       than ``FLOWS_PER_PORT + 8`` slots.
+     - Both leave the lane pair from registers loaded at the same edge and
+       are sampled together in the top. Stated in the plan, section 5.3.
+     - The bench's ``arrival`` run (gaps of 2^31 and 2^33 ns, one hold
+       each) and its check of the first descriptor's wait.
+   * - DI-3
+     - low
+     - A release written by software at A + 100 would be raised by a
+       rebuild to F, so the walk would change a verdict.
+     - None needed: a flow-state write carries only the loss state, and
+       the entry's release is written as the walk's floor F (the
+       interface specification, section 6.3).
+     - The bench's ``axi_map`` and ``flow_burst`` runs.
+
+An idle of ``k * 2^48 + y`` ns with y below 2^31 is still seen as y, as the
+interface specification, section 4.3, states. The 48-bit field cannot tell
+it apart.

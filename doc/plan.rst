@@ -225,7 +225,13 @@ the bound of a completed walk always lies behind the arrival being checked,
 and from T, because an idle just under 2^48 ns leaves ``A - G`` small
 modulo 2^48. The hold and rebuild start when either reaches 2^31 ns.
 ``port_floor`` carries G to the top, where the compare is made, and each
-descriptor port keeps its own copy of T.
+descriptor port keeps its own copy of T, loaded at each accept and at each
+hold with the held arrival, which the rebuild makes T. A hold stays
+outstanding, and no descriptor is accepted, until the port is seen to open
+again, so the compare against the copy is not made before the rebuild ends.
+``port_open`` and ``port_floor`` leave the lane pair from registers loaded
+at the same edge, and the top samples them together. The lane pair's own T
+stays the last accepted arrival until the rebuild ends.
 
 The walk's compare works on forward distances from the window base
 ``W = G - 2^31``, as the specification gives. Because B and G change only at
