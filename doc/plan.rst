@@ -1068,7 +1068,7 @@ the frozen release's RTL and scripts stay as they are. The steps are:
 4. Each patch cell takes a free spare of its type, scarcest type first,
    the nearest to a target point that relaxation over the patch's own
    nets gives from the pins that it joins. A type that runs short, or
-   whose spare lies over 120 um from its target, is barred and the patch
+   whose spare lies over 60 um from its target, is barred and the patch
    is mapped and proved again, three rounds at most, and then the step
    stops and lists the missing cells by type.
 5. The spares are connected, their dont_touch lifted for the change alone,

@@ -45,6 +45,11 @@ proc changed_end_slacks {sinks corners} {
 }
 
 extract_layout $eco_dir/base.spef $timing_corners
+# The port budgets count from the mean clock arrival, which the constraints
+# take when they are read, so they are read again on the extracted routes.
+# Read before extraction, a west input read hold 5.6 ps short (run F9).
+read_constraints
+set_propagated_clock [all_clocks]
 set before [changed_end_slacks $eco_sinks $timing_corners]
 
 # -----------------------------------------------------------------------------
@@ -151,6 +156,8 @@ write_def $final_dir/$::level.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $filler_cells] $final_dir/$::level.v
 
 extract_layout $final_dir/$::level.spef $timing_corners
+read_constraints
+set_propagated_clock [all_clocks]
 set after [changed_end_slacks $eco_sinks $timing_corners]
 write_route_record eco_ends.txt [concat [list "before"] $before [list "after"] $after]
 foreach line $after {

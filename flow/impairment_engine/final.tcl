@@ -45,6 +45,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_supply_layer_rc
 extract_layout $final_dir/$::level.spef $timing_corners
+# The port budgets count from the mean clock arrival, which the constraints
+# take when they are read, so they are read again on the extracted routes.
+# Read before extraction, a west input read hold 5.6 ps short (run F9).
+read_constraints
+set_propagated_clock [all_clocks]
 report_partition_clocks final
 report_clock_tree final $timing_corners
 report_corner_timing final $timing_corners
