@@ -70,20 +70,6 @@ synthesize -effort high -content_names -stages $out/stages
 # Results
 # -----------------------------------------------------------------------------
 write_netlist $out/$top.v
-
-# A hardened block is built alone at its own parameter values, which the
-# instance-width check holds to the top's. The layout's netlist reader takes
-# no parameter override, so the netlist's instances of blocks carry none.
-set handle [open $out/$top.v]
-set netlist [read $handle]
-close $handle
-foreach box $::env(SYNTH_BLACKBOXES) {
-    regsub -all -line "^(\\s*$box) #\\(.*\\) (\\S+ \\()$" $netlist {\1 \2} netlist
-}
-set handle [open $out/$top.v w]
-puts -nonewline $handle $netlist
-close $handle
-
 write_hints $out/hints
 write_register_record $out/registers.tsv
 report_results > $out/results.txt
