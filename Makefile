@@ -50,9 +50,12 @@ early: $(addprefix early-,$(LEVELS))
 # freeze
 bench: $(addprefix bench-,$(LEVELS))
 
-# The top level's draw covers the RTL of every level
-mutants:
-	signoff run signoff/impairment_engine.toml --only mutants --out build/signoff_mutants/impairment_engine
+# The top level's draw covers the RTL of every level. It runs in the
+# change's patched copy, whose bench builds the top without the locked
+# bench's parameter override, which a mutated top cannot take.
+mutants: eco-project
+	cd $(ECO_PROJECT) && signoff run signoff/impairment_engine_eco.toml --only mutants \
+	    --out build/signoff_mutants/impairment_engine_eco
 
 # -----------------------------------------------------------------------------
 # Sign-off of every level
@@ -69,7 +72,7 @@ SIGNOFF_STEPS   := handoff route-impairment_engine signoff-lane_pair+signoff-sta
                    signoff-impairment_engine+signoff-eco-lane_pair+signoff-eco-statistics \
                    signoff-eco+eco-views+scan-shift-lane_pair+scan-shift-statistics+scan-shift-impairment_engine \
                    reset-x+reset-x-netlist+flat-timing+clock-report+top-view-check \
-                   slvt-share+utilization+channel-widths+ir-split+spare-cells+instance-widths+bench-f128 extraction-compare
+                   slvt-share+utilization+channel-widths+ir-split-eco+spare-cells+instance-widths extraction-compare
 
 # SIGNOFF_RELEASE=1 runs each level against the release bars, with nothing
 # left open, and SIGNOFF_RECORD=1 renews each level's figures in
@@ -92,7 +95,7 @@ signoff:
 CI_PLACEMENT       ?= place-lane_pair
 CI_PLACED_NETLIST  ?= build/lane_pair/place/lane_pair.v
 CI_FLOORPLAN_CHECK ?= check-floorplan
-CI_STEPS := bench-lane_pair+bench-statistics+bench-impairment_engine+bench-eco+bench-f512+instance-widths+bench-f128 mutants \
+CI_STEPS := bench-lane_pair+bench-statistics+bench-impairment_engine+bench-eco+bench-f512+instance-widths mutants \
             $(CI_PLACEMENT) equivalence-lane_pair \
             early-lane_pair+early-statistics+early-impairment_engine $(CI_FLOORPLAN_CHECK)
 

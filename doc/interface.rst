@@ -15,8 +15,10 @@ reorder counters. Software loads the tables and seeds and reads the counters
 over AXI4-Lite. The packet buffer's 1,088-bit write bus passes through the
 block with a fixed latency.
 
-The design is sized by the parameter ``FLOWS_PER_PORT``, which is set only at
-the top level. The parameters are listed in the following table.
+The design is sized by the parameter ``FLOWS_PER_PORT`` of the top level.
+The partitions are hardened at one value of it and are instantiated with no
+parameter override, so each partition's own ``FLOWS_PER_PORT`` must equal
+the top's. The parameters are listed in the following table.
 
 =================== ============================ ===============================
 Parameter           Value                        Meaning

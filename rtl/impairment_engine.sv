@@ -324,9 +324,7 @@ module impairment_engine #(
     assign bus_link[0] = bus_in;
     assign bus_out     = bus_link[4];
 
-    lane_pair #(
-        .FLOWS_PER_PORT (FLOWS_PER_PORT)
-    ) u_lane_pair_0 (
+    lane_pair u_lane_pair_0 (
         .clk               (clk),
         .core_rst          (core_rst),
         .acc_valid         (acc_valid[1:0]),
@@ -361,9 +359,7 @@ module impairment_engine #(
         .scan_out          (lane_scan_out[3:0])
     );
 
-    lane_pair #(
-        .FLOWS_PER_PORT (FLOWS_PER_PORT)
-    ) u_lane_pair_1 (
+    lane_pair u_lane_pair_1 (
         .clk               (clk),
         .core_rst          (core_rst),
         .acc_valid         (acc_valid[3:2]),
@@ -398,9 +394,7 @@ module impairment_engine #(
         .scan_out          (lane_scan_out[7:4])
     );
 
-    lane_pair #(
-        .FLOWS_PER_PORT (FLOWS_PER_PORT)
-    ) u_lane_pair_2 (
+    lane_pair u_lane_pair_2 (
         .clk               (clk),
         .core_rst          (core_rst),
         .acc_valid         (acc_valid[5:4]),
@@ -435,9 +429,7 @@ module impairment_engine #(
         .scan_out          (lane_scan_out[11:8])
     );
 
-    lane_pair #(
-        .FLOWS_PER_PORT (FLOWS_PER_PORT)
-    ) u_lane_pair_3 (
+    lane_pair u_lane_pair_3 (
         .clk               (clk),
         .core_rst          (core_rst),
         .acc_valid         (acc_valid[7:6]),
@@ -475,9 +467,7 @@ module impairment_engine #(
     // ---------------------------------------------------------------------------
     // Statistics
     // ---------------------------------------------------------------------------
-    statistics #(
-        .FLOWS_PER_PORT (FLOWS_PER_PORT)
-    ) u_statistics (
+    statistics u_statistics (
         .clk           (clk),
         .core_rst      (core_rst),
         .evt_valid     (evt_valid),

@@ -27,11 +27,17 @@ own_check_power-split    = $(call own_check,power_split,$(if $(SIGNOFF_RUN_SUFFI
 
 $(foreach check,$(OWN_CHECKS),$(eval $(check): ; @$$(own_check_$(check))))
 
+# The base's top is signed off without its workload's power, whose bench
+# cannot build there, so the split takes the changed top's drop, which
+# runs on the same grid in the change's patched copy
+ir-split-eco:
+	@$(MAKE) --no-print-directory ir-split SIGNOFF_RUN_SUFFIX=_eco OWN_CHECKS_DIR=$(OWN_CHECKS_DIR)/eco
+
 # Every check runs, even after one fails
 own-checks:
 	@failed=0; $(foreach check,$(OWN_CHECKS),( $(own_check_$(check)) ) || failed=1;) exit $$failed
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks ir-split-eco $(OWN_CHECKS)
 
 # -----------------------------------------------------------------------------
 # Instance widths

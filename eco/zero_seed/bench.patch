@@ -1,5 +1,18 @@
 --- a/tb/impairment_engine_tb.sv
 +++ b/tb/impairment_engine_tb.sv
+@@ -57,9 +57,9 @@
+     logic [23:0]    scan_in = '0;
+     logic [23:0]    scan_out;
+ 
+-    impairment_engine #(
+-        .FLOWS_PER_PORT (FLOWS)
+-    ) dut (
++    // The hardened top is simulated as its netlist too, which takes no
++    // parameter, so the design under test keeps its own FLOWS_PER_PORT
++    impairment_engine dut (
+         .clk                (clk),
+         .axi_clk            (axi_clk),
+         .rst_n              (rst_n),
 @@ -1314,6 +1314,13 @@
          mask = write_response_mask(d, strobe, (d.region == REG_FLOW_STATE) ? port_initialised[d.port] : 1'b1);
          commit = (d.region == REG_LOSS && d.word == 1)
