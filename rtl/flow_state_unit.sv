@@ -266,20 +266,19 @@ module flow_state_unit #(
     end
 
     // A rebuild after an idle just under 2^48 ns has B a little behind T in the
-    // field, so B - G wraps to a small value. T lies within 2^31 of G, and the
-    // rebuild then raises every entry once (B - T) + (T - G) reaches 2^48.
-    logic [47:0] idle_span;
-    logic [47:0] lag_span;
-    logic [48:0] rebuild_span;
+    // field, so B - G wraps to a small value. T lies less than 2^31 past G, so
+    // (B - T) + (T - G) passes 2^48 exactly when B - G is below T - G, and the
+    // rebuild then raises every entry.
+    logic [30:0] lag_low;
+    logic        span_below_2_31;
     logic        rebuild_wrap;
 
     always_ff @(posedge clk) begin
-        idle_span <= bound - latest_arrival;
-        lag_span  <= latest_arrival - floor_bound;
+        lag_low <= latest_arrival[30:0] - floor_bound[30:0];
     end
 
-    assign rebuild_span = {1'b0, idle_span} + {1'b0, lag_span};
-    assign rebuild_wrap = (mode == MODE_REBUILD) && rebuild_span[48];
+    assign span_below_2_31 = (span_high == {14'd0, span_low[33]}) && (span_low[32:31] == 2'd0);
+    assign rebuild_wrap    = (mode == MODE_REBUILD) && span_below_2_31 && (span_low[30:0] < lag_low);
 
     always_ff @(posedge clk) begin
         walk_window_low <= span_window_low;

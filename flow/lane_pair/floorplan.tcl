@@ -11,17 +11,10 @@ read_constraints
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
-# The core holds the cells (flops at their scan size) and the memories at the
-# starting utilization, about 1.3 times as wide as tall. Die steps keep the
-# pins on the M4 and M5 tracks and the rows whole wherever the top places it.
-set cells       [cell_area]
-set macros      [macro_area]
-set core_area   [expr {($cells + $macros) / $utilization}]
-set core_height [expr {sqrt($core_area * $aspect_ratio)}]
-set core_width  [expr {$core_area / $core_height}]
-
-set die_width  [expr {round(($core_width + 2 * $core_margin) / $die_step_x) * $die_step_x}]
-set die_height [expr {round(($core_height + 2 * $core_margin) / $die_step_y) * $die_step_y}]
+# The outline is the one fixed at RTL freeze, so the starting utilization
+# follows from the cells. Its steps keep the pins on the M4 and M5 tracks and
+# the rows whole wherever the top places it.
+set macros [macro_area]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \

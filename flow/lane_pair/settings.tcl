@@ -5,11 +5,12 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-set utilization      0.54
-set aspect_ratio     0.77
+# The outline was fixed at RTL freeze from the cells at 54% starting
+# utilization, 1.3 times as wide as tall, on steps of 0.432 um across and
+# 2.16 um up (the plan, section 13)
+set die_width        130.464
+set die_height       101.520
 set core_margin      1.08
-set die_step_x       0.432
-set die_step_y       2.16
 
 # -----------------------------------------------------------------------------
 # Macros

@@ -5,11 +5,12 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-set utilization      0.54
-set aspect_ratio     1.00
+# The outline was fixed at the derivative's RTL freeze from the cells at
+# 54% starting utilization, as wide as tall, on steps of 0.432 um across
+# and 2.16 um up (the plan, section 15.4)
+set die_width        120.960
+set die_height       120.960
 set core_margin      1.08
-set die_step_x       0.432
-set die_step_y       2.16
 
 # -----------------------------------------------------------------------------
 # Macros
