@@ -93,7 +93,18 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 set goal [dict get $target utilization]
-if {$goal ne ""} {
+if {$goal ne "" && [catch {setting utilization}]} {
+    # An outline fixed at RTL freeze is the setting, and the utilization
+    # follows from it
+    lassign $utilization_margin below above
+    set outline [$block getDieArea]
+    set width [um [$outline dx]]
+    set height [um [$outline dy]]
+    set frozen [expr {abs($width - [setting die_width]) < 0.001 && abs($height - [setting die_height]) < 0.001}]
+    report utilization [expr {$frozen && $utilization >= $goal + $below && $utilization <= $goal + $above}] \
+        [format "placed %.1f%%, target %.1f%%, die %.3f x %.3f um (frozen %.3f x %.3f)" $utilization $goal \
+             $width $height [setting die_width] [setting die_height]]
+} elseif {$goal ne ""} {
     lassign $utilization_margin below above
     set setting [expr {100.0 * [setting utilization]}]
     report utilization [expr {abs($setting - $goal) < 0.01 && $utilization >= $goal + $below && $utilization <= $goal + $above}] \
