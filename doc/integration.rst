@@ -133,8 +133,9 @@ has one register stage in each of the four lane pairs and no other flop, and
 these registers have no reset and no enable. The bus therefore runs during
 either reset, and ``bus_out`` is unknown for four cycles after power-up and
 after a scan shift. At the north port each bit passes its port buffer and
-two delay cells (median), about 43 ps at the fast corner, which hold it to
-lane pair 0's hold budget of 30 ps and the top's padding margin of 10 ps.
+two delay cells (1,055 of the 1,088 bits, and 33 take one), 51 to 67 ps at
+the fast corner with a median of 59 ps (run F9), which hold it to lane pair
+0's hold budget of 28 ps and the top's partition input margin of 6 ps.
 Between lane pairs each bit runs from a buffer at one lane pair's
 ``bus_out`` pin to the buffer at the next one's ``bus_in`` pin, across the
 channel, with no cell between.
@@ -761,8 +762,10 @@ instances carry it. The top is then signed off again with the new views.
 The block is brought up in the following order:
 
 #. Assert both resets, then wait for the AXI slave to open. A read of the ID
-   register completes once the core is ready, and tells the releases apart:
-   0x494D5001 up to release 1.3, 0x494D5002 from release 1.3.1.
+   register completes once the core is ready, and reads 0x494D5001 up to
+   release 1.3 and 0x494D5002 from release 1.3.1. Releases 1.3.2 and 1.4.1,
+   whose gap rule also holds a descriptor after an idle just under 2^48 ns,
+   read the same ID as releases 1.3.1 and 1.4.
 #. Load every loss-profile row and every delay-table row that traffic will
    use. These tables are not cleared by reset and hold unknown values after
    power-up. A core reset alone keeps them.
@@ -907,3 +910,36 @@ statistics' ends, 127 um from its logic strip.
 derivative's copy (``build/f512/LEVEL/views``), the same views as section
 10 gives. ``make signoff-f512`` builds them too and checks the top's view
 against flat timing with the coupling kept and grounded.
+
+15. Releases 1.3.2 and 1.4.1
+============================
+
+Releases 1.3.2 and 1.4.1 are releases 1.3.1 and 1.4 with the gap rule
+repaired, each laid out again from its sources, and the README gives which
+of them is made. Their ports, registers, budgets, clocks, resets, outlines
+and scan chains are those of sections 2 to 8 and 14, and the ID register
+reads as before (section 13). The figures of sections 3 to 14 are those of
+releases 1.3.1 and 1.4.
+
+15.1 Changes seen at the ports
+------------------------------
+
+A descriptor whose arrival lies at least 2^31 ns after the port's latest
+accepted arrival, counted modulo 2^48, is now held for about one aging walk
+before it is accepted, also when the idle lies just under 2^48 ns, and its
+flow's releases are rebuilt (the interface specification, section 5.5).
+Releases 1.3.1 and 1.4 took such a descriptor at once, and an in-order
+flow's next packets kept a release up to about 4.3 s ahead. A port whose
+idle times stay below 2^48 - 2^31 ns (3.26 days less 2.1 s) sees no
+difference.
+
+15.2 Partition sizes
+--------------------
+
+Each partition is hardened at one ``FLOWS_PER_PORT`` and instantiated with
+no parameter override, so the top's value and each partition's own must
+be equal. The top set to another value alone leaves the partitions at
+theirs, and ``make instance-widths`` fails on such a build. A chip team
+that needs another size builds every level at it, as the derivative does
+(``derivative/f512/``).
+

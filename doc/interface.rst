@@ -27,14 +27,15 @@ Parameter           Value                        Meaning
 ``FLOW_BITS``       ``$clog2(FLOWS_PER_PORT)``   width of a flow index
 =================== ============================ ===============================
 
-Two products are built from this specification. Release 1.3.1 has 256 flows
-per port, and the derivative ``impairment_engine_f512`` has 512. Software
+Two products are built from this specification. Release 1.3.2 has 256 flows
+per port, and the derivative ``impairment_engine_f512`` (release 1.4.1) has
+512. Software
 tells them apart by the ``FLOWS_PER_PORT`` register. Everything else in this
 specification holds for both, and their differences are given in the
 following table.
 
 =========================================== ================= =================
-Item                                        Release 1.3.1     Derivative
+Item                                        Release 1.3.2     Derivative
 =========================================== ================= =================
 ``FLOWS_PER_PORT`` (register 0x00008)       256               512
 ``FLOW_BITS``                               8                 9

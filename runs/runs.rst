@@ -845,6 +845,171 @@ they are estimates. n/a marks a figure that the stage does not give.
      - n/a
      - 3502
      - 24,446
+   * - F9
+     - 25db2f4
+     - impairment_engine
+     - make signoff SIGNOFF_RECORD=1; partitions routed, the top stopped at its floorplan (STA-0171 on the partitions' parameter in the netlist)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - V12
+     - 25db2f4
+     - impairment_engine_f512
+     - make signoff-f512 SIGNOFF_RECORD=1; as F9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - F10
+     - c7014c8
+     - impairment_engine
+     - every level routed; the change in metal failed its slew and hold checks; stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - 27,909
+   * - V13
+     - c7014c8
+     - lane_pair_f512
+     - whole sign-off FAIL: mutants, gatesim, power and IR could not build the bench (PINNOTFOUND); stopped in the top's sign-off
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - F11
+     - 66ced7d
+     - impairment_engine
+     - stopped in the partitions' sign-off once V13 was read
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - F12
+     - 68ed23d
+     - lane_pair
+     - make signoff SIGNOFF_RECORD=1 from an empty build folder, whole sign-off PASS (27), widened outline
+     - +27.2
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 3637.6
+     - 22,062
+   * - F12
+     - 68ed23d
+     - statistics
+     - whole sign-off PASS (27)
+     - +9.5
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 1938.7
+     - 12,014
+   * - F12
+     - 68ed23d
+     - impairment_engine
+     - whole sign-off FAIL on the die area goal (96,606 um2), five tool rows open
+     - +18.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3871.0
+     - 27,909
+   * - F12
+     - 68ed23d
+     - impairment_engine_eco
+     - the change's sign-off in its patched copy, stopped with 26 checks passed (gatesim, power, IR and frozen among them) before mutants, DRC and goals
+     - +17.8
+     - 0
+     - +5.5
+     - 0
+     - n/a
+     - n/a
+     - 27,909
+   * - V14
+     - 68ed23d
+     - lane_pair_f512
+     - make signoff-f512 SIGNOFF_RECORD=1 from an empty build folder, whole sign-off PASS (27), widened outline
+     - +30.3
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 3715.1
+     - 22,937
+   * - V14
+     - 68ed23d
+     - statistics_f512
+     - whole sign-off PASS (27)
+     - +31.5
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 2197.5
+     - 14,561
+   * - V14
+     - 68ed23d
+     - impairment_engine_f512
+     - 26 checks passed, then stopped in the top's sign-off once F12's outline miss was read
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 25,807
+   * - V15
+     - 4a880e3
+     - lane_pair_f512
+     - make signoff-f512 SIGNOFF_RECORD=1 from an empty build folder, frozen outline, whole sign-off FAIL on IR (1.29% VDD, 1.08% VSS)
+     - +18.2
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 3606.8
+     - 22,442
+   * - V15
+     - 4a880e3
+     - statistics_f512
+     - whole sign-off PASS (27)
+     - +23.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 2222.9
+     - 14,832
+   * - V15
+     - 4a880e3
+     - impairment_engine_f512
+     - routed; sign-off stopped unfinished at the session's end
+     - +31.1 (flow)
+     - 0
+     - +5.3 (flow)
+     - 0
+     - n/a
+     - n/a
+     - 26,834
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept
@@ -975,4 +1140,11 @@ each level (hold at the fast corner). The derivative's sign-off logs are
 in copies of the derivative with the working tree at the commits given,
 V7 from V6's placement and V8 from an empty build folder, and run D4 read
 runs F8's and V6's layouts and made none.
+
+Runs F9 to F12 and V12 to V15 were made from clean clones of the commits
+given, with empty build folders, and are recorded in
+``idle_wrap_first.rst``. F10's change in metal was made again at commit
+66ced7d in a copy of F10's build, which made no other layout. F10, V13,
+F11, F12's change and V14's and V15's tops were stopped, each for the
+reason given there.
 
