@@ -24,7 +24,7 @@ eco_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # its pins. Where a type runs short or its spare lies over ECO_MAX_DISTANCE
 # from its cell, the assignment names the type and stops with exit 3. Two
 # spares 70 um away put 140 um of wire on a net of an x1 flop and took its
-# slew to 434 ps against the limit of 320 (run F9), so spares are taken
+# slew to 434 ps against the limit of 320 (run F10), so spares are taken
 # within 60 um.
 ECO_MAX_DISTANCE ?= 60
 

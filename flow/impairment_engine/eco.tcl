@@ -47,7 +47,7 @@ proc changed_end_slacks {sinks corners} {
 extract_layout $eco_dir/base.spef $timing_corners
 # The port budgets count from the mean clock arrival, which the constraints
 # take when they are read, so they are read again on the extracted routes.
-# Read before extraction, a west input read hold 5.6 ps short (run F9).
+# Read before extraction, a west input read hold 5.6 ps short (run F10).
 read_constraints
 set_propagated_clock [all_clocks]
 set before [changed_end_slacks $eco_sinks $timing_corners]
