@@ -133,9 +133,11 @@ has one register stage in each of the four lane pairs and no other flop, and
 these registers have no reset and no enable. The bus therefore runs during
 either reset, and ``bus_out`` is unknown for four cycles after power-up and
 after a scan shift. At the north port each bit passes its port buffer and
-two delay cells (1,055 of the 1,088 bits, and 33 take one), 51 to 67 ps at
-the fast corner with a median of 59 ps (run F12), which hold it to lane pair
-0's hold budget of 28 ps and the top's partition input margin of 6 ps.
+one or two delay cells (749 of the 1,088 bits take two, 339 one), 47 to
+62 ps from the pin to lane pair 0's ``bus_in`` at the fast corner with a
+median of 55 ps (release 1.3's layout, rebuilt in run F13), which hold it
+to lane pair 0's hold budget of 28 ps and the top's partition input margin
+of 6 ps.
 Between lane pairs each bit runs from a buffer at one lane pair's
 ``bus_out`` pin to the buffer at the next one's ``bus_in`` pin, across the
 channel, with no cell between.

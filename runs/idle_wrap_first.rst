@@ -187,9 +187,12 @@ aim of 290 ps. Its sign-off was stopped unfinished at the session's end.
   record (``SIGNOFF_RECORD=1``).
 * The bench at 128 flows fails, because the partitions keep their own
   value (section 1), and is kept out of CI and make signoff.
-* The north port's delay figure of the integration notes, section 6, was
-  read on F10's top, which equals F12's, by a timer session that is not
-  in the repository.
+* The north port's delay figures of the integration notes, section 6, were
+  read by a timer session that is not in the repository, on release 1.3's
+  top rebuilt by ``make handoff`` at commit afce8d0 (run F13, whose delay
+  cells match run D3's count: 749 bits with two, 339 with one). On F12's
+  top the same reading gave 51 to 67 ps, median 59 ps, with two cells on
+  1,055 bits.
 * The top's setup slack fell to +18.0 ps on ``verdict_ready[5]`` into port
   5's verdict register (``out_release[41]``), a path that the repair does
   not touch. Why the placement moved it was not traced.

@@ -1010,6 +1010,17 @@ they are estimates. n/a marks a figure that the stage does not give.
      - n/a
      - n/a
      - 26,834
+   * - F13
+     - afce8d0
+     - impairment_engine
+     - make handoff in a clean clone, release 1.3's layouts rebuilt for a reading of the north port's delay; no sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept
@@ -1144,7 +1155,9 @@ runs F8's and V6's layouts and made none.
 Runs F9 to F12 and V12 to V15 were made from clean clones of the commits
 given, with empty build folders, and are recorded in
 ``idle_wrap_first.rst``. F10's change in metal was made again at commit
-66ced7d in a copy of F10's build, which made no other layout. F10, V13,
+66ced7d in a copy of F10's build, which made no other layout. F13 rebuilt
+release 1.3's layouts from commit afce8d0 for one reading of its north
+port's delay (integration notes, section 6). F10, V13,
 F11, F12's change and V14's and V15's tops were stopped, each for the
 reason given there.
 
