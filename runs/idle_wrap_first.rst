@@ -67,7 +67,7 @@ V13   c7014c8  every level routed; mutants, gatesim, power and IR could not buil
 F11   66ced7d  stopped once V13's failures were read
 F12   68ed23d  every level signed off but the tops, which miss the outline goal
 V14   68ed23d  partitions PASS; stopped in the top's sign-off once F12's goal miss was read
-V15   4a880e3  statistics PASS; lane pair FAIL on IR; top's sign-off stopped
+V15   4a880e3  statistics PASS; lane pair FAIL on IR; top stopped with 25 checks passed
 ===== ======== ==================================================================
 
 F9 and V12. With the parameter passed, synthesis wrote the black boxes'
@@ -130,7 +130,8 @@ pair's cell area at placement fell from 3,110.3 to 2,991.7 um^2 (derivative
 
 The sign-off reports' lines are kept in ``LEVEL_signoff_repair.txt``
 (run F12, the change's stopped run among them), ``LEVEL_f512_signoff_repair.txt``
-(run V15's partitions) and ``signoff_make_repair.txt`` (F12's steps).
+(run V15, the top's stopped run among them) and ``signoff_make_repair.txt``
+(F12's steps).
 
 Run F12's sign-off results are given in the following table (slack in ps,
 power in mW, the sign-off command's figures). Its layouts equal F10's byte
@@ -169,7 +170,10 @@ put the load there, and whether the grid's straps reach those rows, was not
 traced. The lane pair's setup slack fell from +30.3 ps (V14) to +18.2 ps on
 the smaller outline. The top routed with the flow's figures at +31.1 ps of
 setup and +5.3 ps of hold, and its clock mean at 307.6 ps, over the plan's
-aim of 290 ps. Its sign-off was stopped unfinished at the session's end.
+aim of 290 ps. Its sign-off passed the 25 checks that ended (setup +66.1
+ps at slow in func, hold +5.3 ps at fast), gatesim on both netlists, power
+and IR among them, and was stopped at the session's end before mutants,
+DRC, goals and levels. Levels cannot pass while the lane pair fails.
 
 4. Not checked
 ==============

@@ -1002,10 +1002,10 @@ they are estimates. n/a marks a figure that the stage does not give.
    * - V15
      - 4a880e3
      - impairment_engine_f512
-     - routed; sign-off stopped unfinished at the session's end
-     - +31.1 (flow)
+     - whole sign-off stopped with 25 checks passed (gatesim, power and IR among them), before mutants, DRC, goals and levels
+     - +66.1
      - 0
-     - +5.3 (flow)
+     - +5.3
      - 0
      - n/a
      - n/a
