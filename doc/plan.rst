@@ -1308,15 +1308,19 @@ loss-profile memory against the west table's back, between the port
 halves. Each port's two flow-state memories stand in its half, west of the
 loss profiles, with their pins facing each other across a channel of
 12.67 um that holds the port's update logic. The west memory is mirrored
-for that. Both stand centred on an M5 strap, 21.6 um apart (the smallest
-whole number of strap pitches over a memory and a 10.8 um channel). The
+for that. Both stand 21.6 um apart (the smallest whole number of strap
+pitches over a memory and a 10.8 um channel), each centred half a pitch
+off the M5 straps, so that the straps beside a memory lie over rows beyond
+its 1.08 um halo and every rail in the channel reaches two straps of each
+supply. The
 grid stage puts a tap on alternate rows every 24.948 um from the core's
 west edge, and a tap under a pin band's partial blockage is illegal, so
 the pair moves west by whole strap pitches until both its pin bands are
 clear, and the script stops if the loss-profile memory's band is not.
 Taps of a row piece that starts beside a memory follow that piece, so the
-placement's legality check remains the check of every band. The memories of port A stand at x 10.26 and 31.86 um, y 71.28 um,
-and those of port B at the same x, y 8.64 um.
+placement's legality check remains the check of every band. The memories
+of port A stand at x 18.36 and 39.96 um, y 71.28 um, and those of port B
+at the same x, y 8.64 um.
 
 In statistics, the four memories of ports 2k and 2k+1 stand in one row
 centred on lane pair k, and the rows of lane pairs 0 and 3 are kept inside

@@ -47,8 +47,10 @@ place_macro $loss $loss_x $loss_y R0
 # profiles. The pair's pins face each other across a channel that holds the
 # port's flow-state update, so the write data reaches both memories within
 # the loop. The west memory is mirrored for that. Both memories stand
-# centred between M5 straps, whose runs under a memory are cut, and back
-# from the core edge, so that the outermost straps pass over rows.
+# back from the core edge, and each is centred half a pitch off the M5
+# straps, whose runs under a memory are cut. Centred on a strap, the straps
+# beside a memory fall inside its halo, and the channel's VDD rails then
+# reach M5 through the one strap in its middle.
 # The grid stage puts a tap every tap_distance, rounded down to whole sites,
 # on alternate rows from the core's west edge. A tap under a pin band's
 # partial blockage is illegal, so the pair moves west by whole strap pitches
@@ -70,9 +72,9 @@ set strap_band   [expr {2 * $strap_m5_width + $strap_m5_spacing}]
 set band_gap     [expr {$macro_halo + 0.216}]
 set pair_step    [expr {ceil(($state_width + $state_channel) / $strap_m5_pitch) * $strap_m5_pitch}]
 set pair_east    [expr {$loss_x - $pin_band_depth - 2 * $macro_halo}]
-set east_target  [expr {$pair_east - $state_width / 2 - $strap_band / 2}]
+set east_target  [expr {$pair_east - $state_width / 2 - $strap_band / 2 - $strap_m5_pitch / 2}]
 set east_strap   [expr {$first_strap + floor(($east_target - $first_strap) / $strap_m5_pitch) * $strap_m5_pitch}]
-set east_x       [expr {$east_strap + $strap_band / 2 - $state_width / 2}]
+set east_x       [expr {$east_strap + $strap_band / 2 + $strap_m5_pitch / 2 - $state_width / 2}]
 while {![band_clear_of_taps [expr {$east_x - $pin_band_depth}] [expr {$east_x - $band_gap}]] ||
        ![band_clear_of_taps [expr {$east_x - $pair_step + $state_width + $band_gap}] \
                             [expr {$east_x - $pair_step + $state_width + $pin_band_depth}]]} {
