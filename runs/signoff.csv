@@ -1,19 +1,18 @@
 name,figure,value
 impairment_engine,bench_max_latency_cycles,10
 impairment_engine,bench_min_port_mpps,333.3
-impairment_engine,cell_area_um2,3611.67
+impairment_engine,cell_area_um2,3897.99
 impairment_engine,core_area_um2,94433.6
 impairment_engine,die_area_um2,95848.2
 impairment_engine,excepted_endpoints,8
 impairment_engine,exceptions,4
-impairment_engine,hold_slack_ns,0.005446
+impairment_engine,hold_slack_ns,0.005477
 impairment_engine,max_delays_ns,1
 impairment_engine,period_ns,1
-impairment_engine,power_mw,234.551
-impairment_engine,setup_slack_ns,0.062694
-impairment_engine,synth_cells,13809
-impairment_engine,timed_endpoints,35224
-impairment_engine,wire_length_um,202330
+impairment_engine,setup_slack_ns,0.045174
+impairment_engine,synth_cells,14961
+impairment_engine,timed_endpoints,36808
+impairment_engine,wire_length_um,209861
 impairment_engine_eco,bench_max_latency_cycles,10
 impairment_engine_eco,bench_min_port_mpps,333.3
 impairment_engine_eco,cell_area_um2,3611.67
@@ -31,47 +30,47 @@ impairment_engine_eco,timed_endpoints,35224
 impairment_engine_eco,wire_length_um,205316
 impairment_engine_f512,bench_max_latency_cycles,10
 impairment_engine_f512,bench_min_port_mpps,333.3
-impairment_engine_f512,cell_area_um2,3502.29
+impairment_engine_f512,cell_area_um2,3791.38
 impairment_engine_f512,core_area_um2,133916
 impairment_engine_f512,die_area_um2,135594
 impairment_engine_f512,excepted_endpoints,8
 impairment_engine_f512,exceptions,4
-impairment_engine_f512,hold_slack_ns,0.005558
+impairment_engine_f512,hold_slack_ns,0.004881
 impairment_engine_f512,max_delays_ns,1
 impairment_engine_f512,period_ns,1
-impairment_engine_f512,power_mw,320.034
-impairment_engine_f512,setup_slack_ns,0.077083
-impairment_engine_f512,synth_cells,14038
-impairment_engine_f512,timed_endpoints,35302
-impairment_engine_f512,wire_length_um,213661
+impairment_engine_f512,power_mw,320.806
+impairment_engine_f512,setup_slack_ns,0.044503
+impairment_engine_f512,synth_cells,15156
+impairment_engine_f512,timed_endpoints,36886
+impairment_engine_f512,wire_length_um,221802
 lane_pair,bench_max_latency_cycles,10
 lane_pair,bench_min_port_mpps,333.3
-lane_pair,cell_area_um2,3439.1
+lane_pair,cell_area_um2,3513.47
 lane_pair,core_area_um2,12748.3
 lane_pair,die_area_um2,13244.7
 lane_pair,excepted_endpoints,0
 lane_pair,exceptions,2
-lane_pair,hold_slack_ns,0.005021
+lane_pair,hold_slack_ns,0.004468
 lane_pair,period_ns,1
-lane_pair,power_mw,42.1828
-lane_pair,setup_slack_ns,0.027461
-lane_pair,synth_cells,15634
-lane_pair,timed_endpoints,25328
-lane_pair,wire_length_um,239511
+lane_pair,power_mw,42.3084
+lane_pair,setup_slack_ns,0.02665
+lane_pair,synth_cells,16045
+lane_pair,timed_endpoints,25576
+lane_pair,wire_length_um,241025
 lane_pair_f512,bench_max_latency_cycles,10
 lane_pair_f512,bench_min_port_mpps,333.3
-lane_pair_f512,cell_area_um2,3515.6
+lane_pair_f512,cell_area_um2,3563.75
 lane_pair_f512,core_area_um2,14113.4
 lane_pair_f512,die_area_um2,14631.3
 lane_pair_f512,excepted_endpoints,0
 lane_pair_f512,exceptions,2
-lane_pair_f512,hold_slack_ns,0.004417
+lane_pair_f512,hold_slack_ns,0.004983
 lane_pair_f512,period_ns,1
-lane_pair_f512,power_mw,51.9197
-lane_pair_f512,setup_slack_ns,0.015878
-lane_pair_f512,synth_cells,15787
-lane_pair_f512,timed_endpoints,25600
-lane_pair_f512,wire_length_um,280144
+lane_pair_f512,power_mw,51.8659
+lane_pair_f512,setup_slack_ns,0.02412
+lane_pair_f512,synth_cells,16172
+lane_pair_f512,timed_endpoints,25848
+lane_pair_f512,wire_length_um,276069
 statistics,bench_max_latency_cycles,10
 statistics,bench_min_port_mpps,333.3
 statistics,cell_area_um2,1938.67
