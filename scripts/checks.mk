@@ -22,16 +22,18 @@ own_check = mkdir -p $(OWN_CHECKS_DIR); \
 own_check_slvt-share     = $(call own_check,slvt_share,lane_pair statistics impairment_engine)
 own_check_utilization    = $(call own_check,utilization,--lefs "$(strip $(OWN_CHECKS_LEFS))" lane_pair statistics)
 own_check_channel-widths = $(call own_check,channel_widths,--top impairment_engine --partitions lane_pair statistics)
-own_check_ir-split       = $(call own_check,ir_split,$(if $(SIGNOFF_RUN_SUFFIX),--run-suffix $(SIGNOFF_RUN_SUFFIX)))
+own_check_ir-split       = $(call own_check,ir_split,$(if $(SIGNOFF_RUN_SUFFIX),--run-suffix $(SIGNOFF_RUN_SUFFIX)) \
+                               $(if $(IR_SPLIT_TOP_LAYOUT),--top-layout $(IR_SPLIT_TOP_LAYOUT)))
 own_check_power-split    = $(call own_check,power_split,$(if $(SIGNOFF_RUN_SUFFIX),--run-suffix $(SIGNOFF_RUN_SUFFIX)))
 
 $(foreach check,$(OWN_CHECKS),$(eval $(check): ; @$$(own_check_$(check))))
 
 # The base's top is signed off without its workload's power, whose bench
 # cannot build there, so the split takes the changed top's drop, which
-# runs on the same grid in the change's patched copy
+# runs on the same grid in the change's patched copy, on the changed layout
 ir-split-eco:
-	@$(MAKE) --no-print-directory ir-split SIGNOFF_RUN_SUFFIX=_eco OWN_CHECKS_DIR=$(OWN_CHECKS_DIR)/eco
+	@$(MAKE) --no-print-directory ir-split SIGNOFF_RUN_SUFFIX=_eco OWN_CHECKS_DIR=$(OWN_CHECKS_DIR)/eco \
+	    IR_SPLIT_TOP_LAYOUT=build/eco/final/impairment_engine.def
 
 # Every check runs, even after one fails
 own-checks:

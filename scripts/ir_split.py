@@ -20,7 +20,7 @@ RAILS = ("VDD", "VSS")
 DROP = re.compile(r"^\s*(\d+(?:\.\d+)?)\s*%")
 
 
-def read_drops(build, level, suffix):
+def read_drops(build, level, suffix, layout):
     """Drop per rail from the sign-off command's report of the level."""
     path = Path(build) / "signoff" / f"{level}{suffix}" / "report.json"
     if not path.is_file():
@@ -50,8 +50,7 @@ def read_drops(build, level, suffix):
 
     # A report made on another layout does not stand for this one
     note = ""
-    layout = f"build/{level}/final/{level}.def"
-    current = Path(build) / level / "final" / f"{level}.def"
+    current = Path(build) / Path(layout).relative_to("build")
     recorded = report.get("inputs", {}).get(layout)
     if recorded is None:
         note = f"report names no {layout}"
@@ -66,6 +65,8 @@ def check():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--run-suffix", default="", help="ending of the run folders' names (_f512)")
+    parser.add_argument("--top-layout", default=f"build/{TOP}/final/{TOP}.def",
+                        help="the top's DEF that its report must name")
     arguments = parser.parse_args()
 
     print(f"Static IR drop per rail from {arguments.build}/signoff/LEVEL{arguments.run_suffix}/report.json, "
@@ -74,7 +75,8 @@ def check():
     misses = []
     for level, share in SHARE_PCT.items():
         try:
-            drops[level], note = read_drops(arguments.build, level, arguments.run_suffix)
+            layout = arguments.top_layout if level == TOP else f"build/{level}/final/{level}.def"
+            drops[level], note = read_drops(arguments.build, level, arguments.run_suffix, layout)
         except CheckError as error:
             misses.append(str(error))
             print(f"  {level:<32} no figures: {error}")
