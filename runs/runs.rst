@@ -1021,6 +1021,105 @@ they are estimates. n/a marks a figure that the stage does not give.
      - n/a
      - n/a
      - n/a
+   * - V16
+     - 0d0faca
+     - lane_pair_f512
+     - rebuilt from V15's sources in a derivative copy; the sign-off IR check alone FAIL (1.29% VDD, 1.08% VSS), as V15
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - V16
+     - 482437a
+     - lane_pair_f512
+     - flow-state memories half a strap pitch off, rebuilt from the macro placement; the sign-off IR check alone PASS (0.567%)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - F14
+     - 482437a
+     - lane_pair
+     - make signoff SIGNOFF_RECORD=1 from an empty build folder, whole sign-off PASS (27), also in the change's patched copy
+     - +26.6
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 3513.5
+     - 21,415
+   * - F14
+     - 482437a
+     - statistics
+     - whole sign-off PASS (27), also in the change's patched copy
+     - +9.5
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 1938.7
+     - 12,014
+   * - F14
+     - 482437a
+     - impairment_engine
+     - whole sign-off OPEN (24 passed), the five tool rows open
+     - +45.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 3898.0
+     - 28,001
+   * - F14
+     - 482437a
+     - impairment_engine_eco
+     - the change in metal on the repaired top, whole sign-off PASS (30) in the change's patched copy
+     - +44.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 3898.0
+     - 28,001
+   * - V17
+     - 482437a
+     - lane_pair_f512
+     - make signoff-f512 SIGNOFF_RECORD=1 from an empty build folder, whole sign-off PASS (27), IR 0.57%
+     - +24.1
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3563.7
+     - 21,934
+   * - V17
+     - 482437a
+     - statistics_f512
+     - whole sign-off PASS (27)
+     - +23.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 2222.9
+     - 14,832
+   * - V17
+     - 482437a
+     - impairment_engine_f512
+     - whole sign-off PASS (29); flat timing and the grounded view check FAIL
+     - +44.5
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3791.4
+     - 26,035
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept
@@ -1160,4 +1259,9 @@ release 1.3's layouts from commit afce8d0 for one reading of its north
 port's delay (integration notes, section 6). F10, V13,
 F11, F12's change and V14's and V15's tops were stopped, each for the
 reason given there.
+
+Run V16 rebuilt the derivative's lane pair in a copy of the derivative,
+before and after commit 482437a, for the sign-off IR check alone. Runs
+F14 and V17 were made from clean clones of commit 482437a with empty
+build folders, and are recorded with V16 in ``idle_wrap_second.rst``.
 

@@ -15,19 +15,19 @@ impairment_engine,timed_endpoints,36808
 impairment_engine,wire_length_um,209861
 impairment_engine_eco,bench_max_latency_cycles,10
 impairment_engine_eco,bench_min_port_mpps,333.3
-impairment_engine_eco,cell_area_um2,3611.67
+impairment_engine_eco,cell_area_um2,3897.99
 impairment_engine_eco,core_area_um2,94433.6
 impairment_engine_eco,die_area_um2,95848.2
 impairment_engine_eco,excepted_endpoints,8
 impairment_engine_eco,exceptions,4
-impairment_engine_eco,hold_slack_ns,0.005223
+impairment_engine_eco,hold_slack_ns,0.005109
 impairment_engine_eco,max_delays_ns,1
 impairment_engine_eco,period_ns,1
-impairment_engine_eco,power_mw,234.555
-impairment_engine_eco,setup_slack_ns,0.062645
-impairment_engine_eco,synth_cells,13947
-impairment_engine_eco,timed_endpoints,35224
-impairment_engine_eco,wire_length_um,205316
+impairment_engine_eco,power_mw,235.514
+impairment_engine_eco,setup_slack_ns,0.044407
+impairment_engine_eco,synth_cells,15127
+impairment_engine_eco,timed_endpoints,36808
+impairment_engine_eco,wire_length_um,212646
 impairment_engine_f512,bench_max_latency_cycles,10
 impairment_engine_f512,bench_min_port_mpps,333.3
 impairment_engine_f512,cell_area_um2,3791.38
