@@ -119,6 +119,9 @@ these runs (``make formal``): all four tasks passed, the top's induction in
   miss were not mended, and no layout change was tried for them.
 * The derivative top's clock mean (322.3 ps by the flow) lies over the
   plan's aim of 290 ps. Why it grew from release 1.4's was not traced.
+* The base's clock report (passed) puts the partitions' clock up to
+  +20.0 ps from the top's mean at slow and +12.5 ps at fast, over the
+  plan's aim of 10 ps (release 1.3: -0.5 to +2.6 ps). Not traced.
 * The base lane pair's IR drop (0.917%) lies 0.08 points under its 1%
   share. Its flow-state memories keep the placement centred on a strap.
 * The bench at 128 flows set at the top alone still fails (``make
