@@ -50,12 +50,9 @@ early: $(addprefix early-,$(LEVELS))
 # freeze
 bench: $(addprefix bench-,$(LEVELS))
 
-# The top level's draw covers the RTL of every level. It runs in the
-# change's patched copy, whose bench builds the top without the locked
-# bench's parameter override, which a mutated top cannot take.
-mutants: eco-project
-	cd $(ECO_PROJECT) && signoff run signoff/impairment_engine_eco.toml --only mutants \
-	    --out build/signoff_mutants/impairment_engine_eco
+# The top level's draw covers the RTL of every level
+mutants:
+	signoff run signoff/impairment_engine.toml --only mutants --out build/signoff_mutants/impairment_engine
 
 # -----------------------------------------------------------------------------
 # Sign-off of every level

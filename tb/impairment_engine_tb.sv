@@ -57,9 +57,7 @@ module impairment_engine_tb;
     logic [23:0]    scan_in = '0;
     logic [23:0]    scan_out;
 
-    impairment_engine #(
-        .FLOWS_PER_PORT (FLOWS)
-    ) dut (
+    impairment_engine dut (
         .clk                (clk),
         .axi_clk            (axi_clk),
         .rst_n              (rst_n),

@@ -1,19 +1,6 @@
 --- a/tb/impairment_engine_tb.sv
 +++ b/tb/impairment_engine_tb.sv
-@@ -57,9 +57,9 @@
-     logic [23:0]    scan_in = '0;
-     logic [23:0]    scan_out;
- 
--    impairment_engine #(
--        .FLOWS_PER_PORT (FLOWS)
--    ) dut (
-+    // The hardened top is simulated as its netlist too, which takes no
-+    // parameter, so the design under test keeps its own FLOWS_PER_PORT
-+    impairment_engine dut (
-         .clk                (clk),
-         .axi_clk            (axi_clk),
-         .rst_n              (rst_n),
-@@ -1314,6 +1314,13 @@
+@@ -1312,6 +1312,13 @@
          mask = write_response_mask(d, strobe, (d.region == REG_FLOW_STATE) ? port_initialised[d.port] : 1'b1);
          commit = (d.region == REG_LOSS && d.word == 1)
                || ((d.region == REG_DELAY0 || d.region == REG_DELAY1 || d.region == REG_SEED) && d.word == 3);
@@ -27,7 +14,7 @@
          log_index = -1;
          clear_index = -1;
          start_edge = edge_count + 1;
-@@ -2947,7 +2954,7 @@
+@@ -2945,7 +2952,7 @@
          end
          aw_w_order = 0;
  
@@ -36,7 +23,7 @@
          begin
              rng_t zero;
              zero.s0 = 64'h0;
-@@ -2974,6 +2981,84 @@
+@@ -2972,6 +2979,84 @@
      endtask
  
      // =========================================================================
@@ -121,7 +108,7 @@
      // Run selection
      // =========================================================================
      initial begin
-@@ -2994,6 +3079,7 @@
+@@ -2992,6 +3077,7 @@
              "aging":         test_aging();
              "idle_wrap":     test_idle_wrap();
              "axi_map":       test_axi_map();
