@@ -1125,17 +1125,17 @@ the interface specification's product table lists. Its levels are
 15.1 Sources and build
 ----------------------
 
-The RTL carries ``FLOWS_PER_PORT`` from the top into every unit, and the
-flow-state unit and the counter bank already bank their memories by flow
-bit 8 above 256 flows. The derivative's sources are the base's with two
-patches, applied by ``make f512-project`` to a copy of the project beside
-it: release 1.3.1's change (``eco/zero_seed``) and
-``derivative/f512/rtl.patch``, which sets the default of
-``FLOWS_PER_PORT`` to 512 in the three modules that the levels harden. The
-partitions are instantiated with no parameter override, as in the base.
-This keeps every base source byte for byte as releases 1.3 and 1.3.1 were
-built, so both rebuild unchanged, and the derivative's difference is one
-patch of three changed lines that is reviewed and tested on its own. A configuration
+Each hardened level carries ``FLOWS_PER_PORT`` from its own top module into
+its units, and the flow-state unit and the counter bank already bank their
+memories by flow bit 8 above 256 flows. The derivative's sources are the
+base's with two patches, applied by ``make f512-project`` to a copy of the
+project beside it: release 1.3.1's change (``eco/zero_seed``) and
+``derivative/f512/rtl.patch``, which sets the default of ``FLOWS_PER_PORT``
+to 512 in the three modules that the levels harden. The partitions are
+instantiated with no parameter override, as in the base. This keeps every
+base source byte for byte as releases 1.3 and 1.3.1 were built, so both
+rebuild unchanged, and the derivative's difference is one patch of three
+changed lines that is reviewed and tested on its own. A configuration
 package was not used, because it would have changed the base's RTL and the
 patch of release 1.3.1 with it.
 

@@ -16,13 +16,14 @@ Release 1.3.1 stays as it is and rebuilds byte for byte from release
 signoff-f512 SIGNOFF_RELEASE=1`` on a clean clone of it with an empty
 build folder (run V10).
 
-Release 1.4 has two faults of its RTL, which it shares with release 1.3.1.
+Release 1.4 has one fault of its RTL, which it shares with release 1.3.1.
 A descriptor after an idle just under 2^48 ns is taken at once and its
 port's flow state is not rebuilt, so an in-order flow's next packets can
-leave up to about 4.3 s late, and the top's ``FLOWS_PER_PORT`` set alone
-leaves the partitions at their own value without a warning. Both are
-repaired in the sources from commit 25db2f4 on (README, section 4), and no
-release carries the repair yet.
+leave up to about 4.3 s late. It is repaired in the sources from commit
+25db2f4 on (README, section 4), and no release carries the repair yet.
+A build with the top's ``FLOWS_PER_PORT`` set alone leaves the partitions
+at their own value. The interface specification (section 1) forbids such
+a build, and ``make instance-widths`` refuses it.
 
 1.1 Changes from release 1.3.1
 ------------------------------

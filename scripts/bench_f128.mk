@@ -3,8 +3,9 @@
 # =============================================================================
 # make bench-f128 runs every bench run of the design description on the RTL,
 # BENCH_F128_JOBS at a time, with the bench patched to 128 flows. The RTL keeps
-# its default of 256 flows, so the top level's parameter alone sizes the
-# design. The Makefile reads this file, and it also works with make -f.
+# its default of 256 flows and the bench sets no parameter, so the design
+# under test stays at 256 flows. The Makefile reads this file, and it also
+# works with make -f.
 ifeq ($(filter tools/tools.mk,$(MAKEFILE_LIST)),)
 include tools/tools.mk
 endif
