@@ -77,7 +77,13 @@ set stream_inputs [get_ports {desc_valid* desc_flow* desc_length* desc_arrival* 
                               desc_loss_profile* desc_delay_profile* desc_reorder* verdict_ready*}]
 set stream_outputs [get_ports {desc_ready* verdict_valid* verdict_handle* verdict_drop* verdict_release*}]
 set_input_delay  {*}$core -max [dict get $budgets desc_in] $stream_inputs
-set_input_delay  {*}$core -min 0 $stream_inputs
+
+# Hold repair in the layout may aim the stream inputs further past the
+# top's own register mean (input_hold_margin of the layout settings),
+# since flat timing counts their budget from the mean of every register of
+# the block, where the partitions' registers can lie earlier
+set input_repair_margin [expr {$hold_repair_margin > 0 && [info exists ::input_hold_margin] ? $::input_hold_margin : 0}]
+set_input_delay  {*}$core -min [expr {-$input_repair_margin}] $stream_inputs
 set_output_delay {*}$core -max [dict get $budgets verdict_out] $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 

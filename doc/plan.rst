@@ -1437,6 +1437,20 @@ is up to about 1.5 ps over the allowances that section 9.1 derives. The
 budgets are kept, and flat timing, which times every branch as routed,
 holds each instance inside them at both corners.
 
+Each partition's view states its insertion delay with the driving cell of
+its constraints on ``clk``, the figure from which its own port budgets
+count, and the top's tree balances the partitions against that figure. In
+place a clock buffer of the top drives the pin, and flat timing of run
+V17's layout clocked the lane pairs' registers 7 to 11 ps and statistics'
+3 to 8 ps earlier than their views state at the fast corner. Flat timing
+counts the stream inputs' hold budget from the mean of every register of
+the block, which lay 8.1 ps before the top's own mean (191.7 against
+199.8 ps, early arrivals), and those inputs missed hold by 1.5 ps. The
+derivative's hold repair and trim therefore aim the stream inputs 10 ps
+past the top's mean (``input_hold_margin``), which the constraints apply
+only while hold is repaired. The base's flat timing meets hold on these
+inputs without it.
+
 15.9 Spare cells
 ----------------
 
@@ -1562,7 +1576,7 @@ sign-off analyses crosstalk, and coupling counts as grounded capacitance
 everywhere. The bus's neighbouring bits switch on the same edge, though,
 and where they switch together their coupling does not slow an edge, so
 the earliest change of ``bus_out`` can come as early as the grounded
-reading put it. The derivative's top view therefore takes 8 ps off every
+reading put it. The derivative's top view therefore takes 10 ps off every
 output's earliest change, where the base takes 5 ps, and the view is
 checked against both readings: ``make top-view-check`` with the coupling
 kept and ``make top-view-check-grounded`` with the partitions' port nodes

@@ -165,6 +165,15 @@ set delay_trim_order       removal_first
 # corner) and what extraction after the padding changes. The delay cells
 # go with their delay at the fast corner into a light load, in ps.
 set partition_input_margin 6
+
+# The partitions' views state their insertion delay with the constraints'
+# driving cell on clk, so the top's tree balances them against a figure
+# later than their registers' clock in place. Flat timing of run V17 put
+# the block's mean early arrival at the fast corner 8.1 ps before the top's
+# own (191.7 against 199.8 ps), and the stream inputs, whose hold budget
+# counts from that mean, missed by 1.5 ps. Hold repair and the trim aim
+# those inputs 10 ps past the top's mean.
+set input_hold_margin      10
 set partition_input_delay_cells {HB1xp67_ASAP7_75t_R 13 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 28
                                  HB4xp67_ASAP7_75t_R 36}
 
@@ -192,5 +201,6 @@ foreach flavour {R L SL} {
 # does not slow an edge. With the lane pairs' coupling at their bus ports
 # left out, bus_out's earliest change at the slow corner came up to 6.75 ps
 # before the view's unmargined time (bus_out[926], run V6), against 3.0 ps in
-# the base, so the derivative's view takes 8 ps.
-set view_early_output_margin 8
+# the base, so the derivative's view takes 8 ps. The grounded check of run
+# V17 found bus_out[933] 8.89 ps early, so it takes 10 ps.
+set view_early_output_margin 10
