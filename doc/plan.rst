@@ -1441,7 +1441,7 @@ Each partition's view states its insertion delay with the driving cell of
 its constraints on ``clk``, the figure from which its own port budgets
 count, and the top's tree balances the partitions against that figure. In
 place a clock buffer of the top drives the pin, and flat timing of run
-V17's layout clocked the lane pairs' registers 7 to 11 ps and statistics'
+V17's layout clocked the lane pairs' registers 7 to 12 ps and statistics'
 3 to 8 ps earlier than their views state at the fast corner. Flat timing
 counts the stream inputs' hold budget from the mean of every register of
 the block, which lay 8.1 ps before the top's own mean (191.7 against

@@ -9,6 +9,7 @@ impairment_engine,exceptions,4
 impairment_engine,hold_slack_ns,0.005477
 impairment_engine,max_delays_ns,1
 impairment_engine,period_ns,1
+impairment_engine,power_mw,235.51
 impairment_engine,setup_slack_ns,0.045174
 impairment_engine,synth_cells,14961
 impairment_engine,timed_endpoints,36808
@@ -30,19 +31,19 @@ impairment_engine_eco,timed_endpoints,36808
 impairment_engine_eco,wire_length_um,212646
 impairment_engine_f512,bench_max_latency_cycles,10
 impairment_engine_f512,bench_min_port_mpps,333.3
-impairment_engine_f512,cell_area_um2,3791.38
+impairment_engine_f512,cell_area_um2,3809.08
 impairment_engine_f512,core_area_um2,133916
 impairment_engine_f512,die_area_um2,135594
 impairment_engine_f512,excepted_endpoints,8
 impairment_engine_f512,exceptions,4
-impairment_engine_f512,hold_slack_ns,0.004881
+impairment_engine_f512,hold_slack_ns,0.004934
 impairment_engine_f512,max_delays_ns,1
 impairment_engine_f512,period_ns,1
-impairment_engine_f512,power_mw,320.806
-impairment_engine_f512,setup_slack_ns,0.044503
+impairment_engine_f512,power_mw,320.833
+impairment_engine_f512,setup_slack_ns,0.054208
 impairment_engine_f512,synth_cells,15156
 impairment_engine_f512,timed_endpoints,36886
-impairment_engine_f512,wire_length_um,221802
+impairment_engine_f512,wire_length_um,221964
 lane_pair,bench_max_latency_cycles,10
 lane_pair,bench_min_port_mpps,333.3
 lane_pair,cell_area_um2,3513.47
