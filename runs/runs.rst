@@ -1120,6 +1120,94 @@ they are estimates. n/a marks a figure that the stage does not give.
      - 0
      - 3791.4
      - 26,035
+   * - V18
+     - a895b3d
+     - impairment_engine_f512
+     - top's stages again in a copy of V17's build, flat timing, both view checks and the clock report PASS (sign-off not run; the flow's own figures)
+     - +28.0
+     - 0
+     - +4.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - F15
+     - a74f8ab
+     - lane_pair
+     - make signoff SIGNOFF_RECORD=1 on F14's layout build (stages unchanged), whole sign-off PASS (27), also in the change's patched copy
+     - +26.6
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 3513.5
+     - 21,415
+   * - F15
+     - a74f8ab
+     - statistics
+     - whole sign-off PASS (27), also in the change's patched copy
+     - +9.5
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 1938.7
+     - 12,014
+   * - F15
+     - a74f8ab
+     - impairment_engine
+     - whole sign-off PASS (29) with the bench taking no override; mutants, gatesim, power (235.5 mW) and IR (1.10%) its own
+     - +45.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 3898.0
+     - 28,001
+   * - F15
+     - a74f8ab
+     - impairment_engine_eco
+     - the change in metal on the repaired top, whole sign-off PASS (30) in the change's patched copy
+     - +44.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 3898.0
+     - 28,001
+   * - V19
+     - a895b3d
+     - lane_pair_f512
+     - make signoff-f512 SIGNOFF_RECORD=1 from an empty build folder, whole sign-off PASS (27)
+     - +24.1
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3563.7
+     - 21,934
+   * - V19
+     - a895b3d
+     - statistics_f512
+     - whole sign-off PASS (27)
+     - +23.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 2222.9
+     - 14,832
+   * - V19
+     - a895b3d
+     - impairment_engine_f512
+     - whole sign-off PASS (29); all 22 steps, flat timing and both view checks among them, PASS
+     - +54.2
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3809.1
+     - 26,186
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept
@@ -1264,4 +1352,13 @@ Run V16 rebuilt the derivative's lane pair in a copy of the derivative,
 before and after commit 482437a, for the sign-off IR check alone. Runs
 F14 and V17 were made from clean clones of commit 482437a with empty
 build folders, and are recorded with V16 in ``idle_wrap_second.rst``.
+
+Run V18 rebuilt the derivative's statistics and top stages at commit
+a895b3d in a copy of V17's build and ran only the own checks that had
+failed, with the clock report. Run F15 was made from a clean clone of
+commit a74f8ab on F14's layout build, whose stages were unchanged and were
+not redone, and run V19 from a clean clone of commit a895b3d with an empty
+build folder. F15's layouts are therefore F14's, and V19's routed DEFs
+equal V18's byte for byte at all three levels. The three runs are
+recorded in ``idle_wrap_third.rst``.
 
