@@ -3,7 +3,8 @@
 # =============================================================================
 FORMAL_BUILD   := build/formal
 FORMAL_TASKS   := partition_guarantees.lane_pair partition_guarantees.statistics \
-                  top_interfaces.bounded top_interfaces.induction
+                  top_interfaces.bounded top_interfaces.induction \
+                  descriptor_port.bounded descriptor_port.induction
 FORMAL_RESULTS := $(addprefix $(FORMAL_BUILD)/,$(addsuffix .result,$(FORMAL_TASKS)))
 
 # -----------------------------------------------------------------------------

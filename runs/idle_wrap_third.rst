@@ -29,8 +29,32 @@ three as in the change's patched copy of run F14: 94
 (``last_read_flow == walk_index`` stuck at 0 in the walk's skip), 99 (the
 condition of ``latest_arrival <= acc_arrival`` inverted in the descriptor
 port) and 109 (``walking`` stuck at 1 in the flow-state unit's AXI
-operation). Mutant 99 lies in the repair's own logic. The bench is the
-lock's, so no test was added for any of them.
+operation). The bench is the lock's and takes no new run, so the better
+test is a proof. Mutants 94 and 109 are the survivors top 94 and top 108
+of the earlier numbering, whose premises the proofs of ``formal/`` already
+check (``mutants_third.rst``, section 3). Mutant 99 lies in the repair's
+own logic: with the load condition inverted, the port's copy of T follows
+every descriptor that waits for its slot, so the gap from T is never seen.
+The bench's descriptors after an idle are decided in the cycle in which
+they are first sampled, so the copy still held T there.
+
+``formal/descriptor_port_checks.sv`` now states the rule at one descriptor
+port with free inputs: every accepted descriptor follows a hold since the
+reset, and arrives less than 2^31 ns after the arrival of the last
+descriptor accepted or held, modulo 2^48. The source keeps a descriptor
+until its handshake, ``decide`` comes every third cycle, and the port opens
+only after a hold request. Its bounded task judges the rule alone to 30
+cycles, and its induction task adds five invariants and closes at depth 8::
+
+   descriptor_port        bounded      PASS        100 s
+   descriptor_port        induction    PASS          4 s
+   FORMAL DEMO PASS latest_arrival_load_inverted: failed assertion ... descriptor_port_checks.sv:90.13-90.52 step 16
+
+On mutant 99 (``tests/mutants/formal_ports/latest_arrival_load_inverted.patch``)
+the bounded task fails the rule itself at cycle 16. A descriptor 2^31 ns
+after T waits two cycles before its slot and is accepted without a hold.
+The sign-off command's mutant count still takes the bench alone, so 99
+counts as a survivor there.
 
 2. Derivative: flat hold on the stream inputs
 =============================================
@@ -161,8 +185,13 @@ results with the own checks' last lines are
 ==============
 
 * No crosstalk analysis was run, in the project's timing or in sign-off.
-* The three control mutants of section 1 survive, and no test was added,
-  because the bench is the lock's.
+* The three control mutants of section 1 survive the bench. Mutant 99 is
+  caught by the new proof, and 94 and 109 have their premises proved, but
+  none is proved harmless at the ports.
+* Runs F15 and V19 predate the descriptor port's proof. It was run alone
+  (``make build/formal/descriptor_port.bounded.result`` and the induction
+  task), and ``make formal-demos`` was run for its patch and the flow-state
+  patch only.
 * The base clock report's partition offsets (+20.0 ps slow) and the
   derivative's top insertion delay (323.4 ps against 290) were not traced.
 * F15 did not rebuild the base's layouts from an empty folder, because

@@ -5,16 +5,18 @@
 # run_formal_demos.sh WORK: runs the proofs of formal/ on a copy of the
 # sources with one patch applied, for each patch of tests/mutants/formal (the
 # top's proof, with the flow-state patch of the testbench's checks) and of
-# tests/mutants/formal_partitions (the partitions' proofs). Passes when every
-# patched run ends with a counterexample.
+# tests/mutants/formal_partitions (the partitions' proofs) and of
+# tests/mutants/formal_ports (the descriptor port's gap rule). Passes when
+# every patched run ends with a counterexample.
 set -u
 work=${1:?usage: run_formal_demos.sh WORK}
 root=$(pwd)
 status=0
-for patch in tests/mutants/formal/*.patch tests/mutants/flow_state_before_init.patch tests/mutants/formal_partitions/*.patch; do
+for patch in tests/mutants/formal/*.patch tests/mutants/flow_state_before_init.patch tests/mutants/formal_partitions/*.patch tests/mutants/formal_ports/*.patch; do
     name=$(basename "$patch" .patch)
     job=top_interfaces.sby
     [[ $patch == */formal_partitions/* ]] && job=partition_guarantees.sby
+    [[ $patch == */formal_ports/* ]] && job=descriptor_port.sby
     rm -rf "$work/$name"
     mkdir -p "$work/$name"
     cp -r rtl formal "$work/$name/"
@@ -26,6 +28,7 @@ for patch in tests/mutants/formal/*.patch tests/mutants/flow_state_before_init.p
     # beside another can keep the job server's only lease, and the other waits.
     tasks="lane_pair statistics"
     [[ $job == top_interfaces.sby ]] && tasks=bounded
+    [[ $job == descriptor_port.sby ]] && tasks=bounded
     (cd "$work/$name/formal" && for task in $tasks; do sby -f "$job" "$task"; done > sby.log 2>&1)
     line=$(grep -m 1 'failed assertion' "$work/$name/formal/sby.log" | sed 's/.*summary: *//')
     if [ -z "$line" ]; then
