@@ -192,7 +192,22 @@ results with the own checks' last lines are
   (``make build/formal/descriptor_port.bounded.result`` and the induction
   task), and ``make formal-demos`` was run for its patch and the flow-state
   patch only.
-* The base clock report's partition offsets (+20.0 ps slow) and the
-  derivative's top insertion delay (323.4 ps against 290) were not traced.
+* The base clock report's partition offsets miss the plan's 10 ps. The
+  top's detailed route log of F14's layout, which F15 signed off, reads::
+
+     clock tree: u_lane_pair_2 driven by BUFx16f_ASAP7_75t_SL, offset 19.9 ps, 19.9 before
+     clock tree: u_lane_pair_3 driven by BUFx16f_ASAP7_75t_SL, offset 16.8 ps, 16.8 before
+     clock tree: u_lane_pair_2 branch sized (clkbuf_4_3__f_clk BUFx16f_ASAP7_75t_SL), offset 19.9 ps, 19.9 before
+     clock tree: u_lane_pair_3 branch sized (), offset 16.8 ps, 16.8 before
+
+  The south lane pairs' pin buffers and their branch are at the fastest
+  size already, so the sizing moved nothing, and the offset then takes
+  10 ps of the 10 ps that the port windows keep for the OCV of the two
+  branches (plan, section 9.1). Flat timing, which times the offset as
+  built, passes with +9.5 ps setup and +4.5 ps hold. Why the south half
+  is late where release 1.3 was within 2.6 ps was not traced, and no
+  layout was changed for it.
+* The derivative's top insertion delay (323.4 ps against the plan's aim
+  of 290) was not traced.
 * F15 did not rebuild the base's layouts from an empty folder, because
   F14 had, from the same layout inputs.
