@@ -2,7 +2,142 @@
 Headsail-IMP releases
 =====================================
 
-1. Release 1.4
+1. Releases 1.3.2 and 1.4.1
+===========================
+
+Releases 1.3.2 and 1.4.1 are releases 1.3.1 and 1.4 with the gap rule
+repaired. A descriptor whose arrival lies 2^31 ns or more after the port's
+latest accepted arrival, counted modulo 2^48, is now held and its flow
+state rebuilt also when the idle lies just under 2^48 ns (interface
+specification, section 5.5; integration notes, section 15). Both
+products were laid out again from their sources. Release 1.3.2 is the
+repaired 256-flow top with release 1.3.1's change in metal made again on
+its routed database (``make eco``), and release 1.4.1 is the repaired
+derivative at 512 flows per port. Both are commit 4f07106, signed off by
+``make signoff SIGNOFF_RELEASE=1`` (run F16) and ``make signoff-f512
+SIGNOFF_RELEASE=1`` (run V20) on clean clones of it with empty build
+folders, side by side.
+
+1.1 Changes from releases 1.3.1 and 1.4
+---------------------------------------
+
+The changes are listed in the following table. Each is recorded in the
+run records of the repair (``runs/idle_wrap_first.rst``, ``second`` and
+``third``).
+
+=================================== ================================================
+Change                              Reason and effect
+=================================== ================================================
+descriptor port keeps T, the latest an idle just under 2^48 ns was taken for a short
+accepted arrival, and also holds    one; the locked bench's ``idle_wrap`` run fails
+when (A - T) mod 2^48 >= 2^31       with 12 errors on releases 1.3.1 and 1.4
+rebuild raises every entry when its the flow state was not rebuilt for such an idle
+span crosses the wrap
+lane pair outline fixed at the      the repair's logic had widened the base lane
+RTL freeze                          pair, and the top missed its die area goal
+derivative's flow-state memories    the lane pair's IR drop fell from 1.29% to 0.57%
+half a strap pitch off the M5
+straps
+derivative's stream inputs held     in place the partitions' registers run 7 to 12
+10 ps past the top's mean in the    ps earlier than their views state; flat hold at
+hold repair, view margin 10 ps      the fast corner went from -1.5 to +4.4 ps
+the bench takes no parameter        the base top's mutants, gatesim, power and IR
+override of the design under test   run on its own netlists
+=================================== ================================================
+
+1.2 Results beside releases 1.3.1 and 1.4
+-----------------------------------------
+
+The results are given in the following table, the base's changed top
+standing for release 1.3.2's top.
+
+=================================== ================= ================= ================= =================
+Figure                              1.3.1 (F8)        1.3.2 (F16)       1.4 (V10)         1.4.1 (V20)
+=================================== ================= ================= ================= =================
+setup, slow (lane pair /            +27.5 / +9.5 /    +26.6 / +9.5 /    +15.9 / +23.9 /   +24.1 / +23.9 /
+statistics / top)                   +62.6 ps          +44.4 ps          +77.1 ps          +54.2 ps
+hold (lane pair / statistics /      +5.0 / +5.5 /     +4.5 / +5.5 /     +4.4 / +4.4 /     +5.0 / +4.4 /
+top)                                +5.2 ps           +5.1 ps           +5.6 ps           +4.9 ps
+flat timing, setup and hold         +9.5 / +0.3 ps    +9.5 / +4.5 ps    +24.0 / +1.5 ps   +23.9 / +4.4 ps
+partitions against the top's mean,  -0.5 to +2.6 ps   up to +20.0 ps    -2.9 to +5.2 ps   up to +5.2 ps
+slow
+static IR drop, worst sum           1.76%             1.97%             1.76%             1.72%
+sign-off power figure               234.6 mW          235.5 mW          320.0 mW          320.8 mW
+throughput, latency                 333.3 Mpps, 10    333.3 Mpps, 10    333.3 Mpps, 10    333.3 Mpps, 10
+=================================== ================= ================= ================= =================
+
+1.3 Checks and results
+----------------------
+
+The release runs were ``make signoff SIGNOFF_RELEASE=1
+SIGNOFF_THREADS=5`` (run F16) and ``make signoff-f512 SIGNOFF_RELEASE=1
+SIGNOFF_THREADS=4`` (run V20), side by side on clean clones of commit
+4f07106 with empty build folders. Every level was rebuilt to GDS and
+views, with routed DEFs and GDS equal to runs F14's and V19's byte for
+byte (the change's DEF too), and every step passed: 25 of 25 in 230 min
+and 22 of 22 in 222 min (``runs/signoff_make_release_repair.txt`` and
+``runs/signoff_make_f512_release_repair.txt``, with the levels' reports
+in ``runs/LEVEL_signoff_release_repair.txt`` and
+``runs/LEVEL_f512_signoff_release_repair.txt``). The results are given in
+the following table.
+
+=================================== ==================================================
+Step                                Result
+=================================== ==================================================
+sign-off, ``lane_pair``,            SIGNOFF PASS, release bars, 27 checks each with
+``statistics``                      the record check, also in the change's patched
+                                    copy
+sign-off, ``impairment_engine``     SIGNOFF PASS, release bars, 29 checks, record,
+                                    mutants 30/30 and 17/20, IR drop 1.10%
+sign-off, the changed top           SIGNOFF PASS, release bars, 31 checks with the
+(``impairment_engine_eco``)         lock, frozen and record checks, 235.5 mW
+sign-off, ``lane_pair_f512``,       SIGNOFF PASS, release bars, 27 checks each, record
+``statistics_f512``
+sign-off, the derivative's top      SIGNOFF PASS, release bars, 29 checks, record,
+(``impairment_engine_f512``)        mutants 29/30 and 17/20, the outline goal met
+proofs of ``formal/``               4 of 4 tasks (derivative)
+scan shift                          24 chains at each top, longest 1,575 and 1,578
+                                    flops
+four-state reset, RTL and netlist   no control output unknown over 610 cycles, at
+                                    both products
+flat timing                         every instance inside its windows, both corners
+                                    and modes, at both products
+top's views against flat timing     no group stated less; the derivative's grounded
+                                    reading too, and the changed top's views
+SLVT share, utilization, channels   6.7% and 10.0% of the block; 54.2% and 52.0%,
+                                    54.4% and 51.9% at start; 6.48 um
+IR split, power split               worst sums 1.97% and 1.72%; 196.5 mW with each
+                                    memory once (derivative)
+spare cells, instance widths,       1,001 and 1,233 spares at the tops; every port
+extraction compare                  width equal; extraction equal to sign-off's
+=================================== ==================================================
+
+The lock check of seven of the eight sign-off runs found no lock folder
+beside the clones and compared nothing (N/A). It was run again on the
+same clones afterwards (``signoff run signoff/NAME.toml --only lock``)
+and passed at all six levels, and the changed top's own run passed it.
+The proof of the descriptor port's gap rule (commit eb3dd15) came after
+the release commit and is not in run V20.
+
+1.4 Not checked
+---------------
+
+* No timing analyses crosstalk.
+* The memories' timing and power rest on typical-only views and the
+  specification's figures, so every figure through them is an estimate.
+* Three control mutants survive the bench at each top (94, 99 and 109).
+  Mutant 99 fails the descriptor port's proof, and the premises of 94 and
+  109 are proved, but none is proved harmless at the ports.
+* In release 1.3.2 lane pairs 2 and 3 stand 19.9 and 16.8 ps after the
+  top's mean clock arrival at the slow corner, against the plan's 10 ps
+  (``runs/idle_wrap_third.rst``, section 5). Flat timing times them as
+  built. The cause was not traced.
+* Release 1.4.1's top insertion delay is 323.4 ps against the plan's aim
+  of 290 ps, and was not traced.
+* ``make bench-f128`` fails, because it builds the bench at 128 flows
+  against the design at its own 256, which the specification forbids.
+
+2. Release 1.4
 ==============
 
 Release 1.4 is the derivative ``impairment_engine_f512``: release 1.3.1's
@@ -19,13 +154,13 @@ build folder (run V10).
 Release 1.4 has one fault of its RTL, which it shares with release 1.3.1.
 A descriptor after an idle just under 2^48 ns is taken at once and its
 port's flow state is not rebuilt, so an in-order flow's next packets can
-leave up to about 4.3 s late. It is repaired in the sources from commit
-25db2f4 on (README, section 4), and no release carries the repair yet.
+leave up to about 4.3 s late. Releases 1.3.2 and 1.4.1 (section 1)
+carry the repair.
 A build with the top's ``FLOWS_PER_PORT`` set alone leaves the partitions
 at their own value. The interface specification (section 1) forbids such
 a build, and ``make instance-widths`` refuses it.
 
-1.1 Changes from release 1.3.1
+2.1 Changes from release 1.3.1
 ------------------------------
 
 The derivative's differences from the base are given in the plan,
@@ -48,7 +183,7 @@ and pairs merged (derivative's top) the top's port classes from 2,328 to 1,996
 ``make formal`` in the release run  the walk index's reset value proved unused
 =================================== ================================================
 
-1.2 Results beside release 1.3.1
+2.2 Results beside release 1.3.1
 --------------------------------
 
 The results of release 1.4 beside release 1.3.1's are given in the
@@ -77,7 +212,7 @@ throughput, latency                 333.3 Mpps, 10 cycles      333.3 Mpps, 10 cy
 coverage, lines and branches (top)  98.6% and 98.2%            98.6% and 98.3%
 =================================== ========================== ==========================
 
-1.3 Checks and results
+2.3 Checks and results
 ----------------------
 
 The release run V10 was ``make signoff-f512 SIGNOFF_RELEASE=1
@@ -122,7 +257,7 @@ to run F8's byte for byte (13 files). Release 1.4's commit changes only
 passed 12 of 12 steps in 666 s on commit 0297db7 and in 621 s on commit
 3f5023b, with the derivative's bench beside the base's.
 
-1.4 Not checked
+2.4 Not checked
 ---------------
 
 * No timing analyses crosstalk. The top's view covers the grounded
@@ -137,7 +272,7 @@ passed 12 of 12 steps in 666 s on commit 0297db7 and in 621 s on commit
 * The flow-state loop was timed on run V6's lane pair, which equals
   V10's.
 
-2. Release 1.3.1
+3. Release 1.3.1
 ================
 
 Release 1.3.1 is release 1.3 with one change of function made in the
@@ -153,7 +288,7 @@ sign-off configuration, ``signoff/impairment_engine_eco.toml``, with the
 top's limits and a frozen table, run in a copy of the project with the
 patches applied.
 
-2.1 The change
+3.1 The change
 --------------
 
 The patch and its layout are recorded in ``runs/eco_first.rst`` (run M1)
@@ -185,7 +320,7 @@ timing after the change             setup +37.3 ps, hold +3.0 ps at the worst en
 run time                            2 min 30 s for ``make eco``
 =================================== ================================================
 
-2.2 Checks and results
+3.2 Checks and results
 ----------------------
 
 Release 1.3.1 is commit 338a64f. It was signed off by ``make signoff
@@ -234,7 +369,7 @@ simulation checks' time-out was raised from 600 s to 1,800 s for run F8
 simulation beside a sign-off of 12 threads. That simulation took 571 s in
 run F8.
 
-2.3 Not checked
+3.3 Not checked
 ---------------
 
 Everything listed for release 1.3 holds. In addition, the patched bench
@@ -246,7 +381,7 @@ registers by name and hold ``scan_en`` low, so the scan paths are compared
 only by sign-off's own scan-free equivalence and by the scan shift
 simulation of the base.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 is release 1.2's design with spare cells in every level, and
@@ -257,9 +392,9 @@ signoff SIGNOFF_RELEASE=1`` on a clean checkout of commit 3daba96, in which
 the sign-off command ran whole at every level against its release bars and
 ended SIGNOFF PASS, and the project's own checks passed, the later of them
 run again in the same build after the run's make process was stopped
-(``runs/signoff_make_fifth.txt``, run F6, and section 3.3).
+(``runs/signoff_make_fifth.txt``, run F6, and section 4.3).
 
-3.1 Changes from release 1.2
+4.1 Changes from release 1.2
 ----------------------------
 
 The changes are listed in the following table with their reasons. The run
@@ -273,14 +408,14 @@ spare cells in every level     a change after tape-out is made in metal and    3
 (plan, section 14)             via layers alone                                3.9% of the lane pair's, statistics' and top's
                                                                                cells)
 layouts extracted by OpenROAD  the router's own extraction read the top's M7   the flow's clock arrivals equal sign-off's at
-from their DEF, with the kit's clock trunks with up to 15% less capacitance,   every clock sink (section 3.3)
+from their DEF, with the kit's clock trunks with up to 15% less capacitance,   every clock sink (section 4.3)
 cut resistances                the clk tree 5.8 ps early
 crossing hold margin 0 ps      it stood for that extraction difference alone   no extra delay cells between the two clocks
 slew and load repaired after   a delay cell in front of a memory pin of        the final stage of every level stops on a
 the trim where a pin is over   statistics missed the slew limit once routed    pin over its limit
 ============================== =============================================== ==============================================
 
-3.2 Results beside release 1.2
+4.2 Results beside release 1.2
 ------------------------------
 
 The figures of release 1.3 beside those of release 1.2 are given in the
@@ -326,11 +461,11 @@ into its counter memories, and the top's rises to +62.7 ps. The top's
 ``clk`` registers come 16 ps later at the slow corner, within the plan's
 aim of 290 ps, because the layout now reads its trunks as sign-off does.
 
-3.3 Checks and results
+4.3 Checks and results
 ----------------------
 
 The checks of run F6 are given in the following table. The hand-off views
-are those of section 6.1, built from release 1.3's files, and the flat
+are those of section 7.1, built from release 1.3's files, and the flat
 timing record of the final layouts is
 ``runs/impairment_engine_flat_timing_seventh.txt``.
 
@@ -376,15 +511,15 @@ were then run again in the same checkout and build folder
 Every routed DEF of run F6 equals that of run K7, and the partitions' GDS
 equal those of run F7 byte for byte. CI ran on clean clones of commits
 7fccd14 (544 s) and cbd286c (699 s) with an empty HOME, 11 of 11 each.
-The release run F8 of release 1.3.1 (section 2.2) rebuilt release 1.3's
+The release run F8 of release 1.3.1 (section 3.2) rebuilt release 1.3's
 layouts equal to run F6's byte for byte, and ran release 1.3's sign-off at
 every level and every own check on them in one run without a stop, all
 passing with the figures of the table above.
 
-3.4 Not checked
+4.4 Not checked
 ---------------
 
-Everything listed for release 1.2 (section 4.4) still holds but its item
+Everything listed for release 1.2 (section 5.4) still holds but its item
 on the crossing margin, which the extraction closes. In addition:
 
 * The spare cells were not timed, since they are tied and unread, and a
@@ -404,7 +539,7 @@ on the crossing margin, which the extraction closes. In addition:
   two cells where 549 did (``runs/delay_cells_second.rst``, run D3, made
   after the release run). The cause of the growth was not traced.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 is release 1.1's design with clock trees built to a plan, the
@@ -417,7 +552,7 @@ off by ``make signoff SIGNOFF_RELEASE=1`` on a clean checkout of commit
 its release bars and ended SIGNOFF PASS, and the project's own checks
 passed (``runs/signoff_make_fourth.txt``, run F5).
 
-4.1 Changes from release 1.1
+5.1 Changes from release 1.1
 ----------------------------
 
 The changes are listed in the following table with their reasons. The run
@@ -447,7 +582,7 @@ trees, the top's margin 6 ps   1), and the top's shorter branches take less    b
                                OCV
 ============================== =============================================== ==============================================
 
-4.2 Results beside releases 1.1 and 1.0
+5.2 Results beside releases 1.1 and 1.0
 ---------------------------------------
 
 The figures of the three releases are given in the following table, each
@@ -476,11 +611,11 @@ clock network, lane pair /      -                      7.43 / 3.24 / 7.56     8.
 statistics / top, mW
 =============================== ====================== ====================== ======================
 
-4.3 Checks and results
+5.3 Checks and results
 ----------------------
 
 The checks of run F5 are given in the following table. The hand-off views
-are those of section 6.1, built from release 1.2's files, and the flat
+are those of section 7.1, built from release 1.2's files, and the flat
 timing record of the final layouts is
 ``runs/impairment_engine_flat_timing_sixth.txt``.
 
@@ -516,7 +651,7 @@ The record of run F5 is ``runs/signoff_make_fourth.txt``. CI ran on a clean
 clone of commit d5e32b0, whose design and flow files are those of the
 release commit, with an empty HOME, in 576 s.
 
-4.4 Not checked
+5.4 Not checked
 ---------------
 
 Everything listed in sections 4.4 and 5.3 still holds for release 1.2 but
@@ -537,7 +672,7 @@ trim closes down to the cells within its margin. In addition:
 * Runs E1 to E21 of the tree settings ran a copy of the tree stage that is
   not in the repository, on placement estimates.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is release 1.0's design with the hold delay cells removed at
@@ -549,7 +684,7 @@ sign-off command ran whole at every level against its release bars and
 ended SIGNOFF PASS, and the project's own checks passed
 (``runs/signoff_make_third.txt``, run F3).
 
-5.1 Changes from release 1.0
+6.1 Changes from release 1.0
 ----------------------------
 
 The changes are listed in the following table with their reasons. The run
@@ -574,7 +709,7 @@ the top's ECO reads its        the ECO saw the ``axi_clk`` tree 10 ps early    h
 extraction back by corner      and left the crossing at 1.2 ps
 ============================== =============================================== ==============================================
 
-5.2 Results beside release 1.0
+6.2 Results beside release 1.0
 ------------------------------
 
 The figures of both releases are given in the following table, each from
@@ -594,11 +729,11 @@ partitions from the top's mean  -0.1 to +8.4 ps (slow)       -1.8 to +0.6 ps (sl
 ``clk`` insertion, slow / fast  313.9 / 182.9 ps             360.2 / 209.9 ps
 =============================== ============================ ============================
 
-5.3 Checks and results
+6.3 Checks and results
 ----------------------
 
 The checks of run F3 are given in the following table. The hand-off views
-are those of section 5.1, built from release 1.1's files, and the flat
+are those of section 6.1, built from release 1.1's files, and the flat
 timing record of the final layouts is
 ``runs/impairment_engine_flat_timing_fifth.txt``.
 
@@ -634,10 +769,10 @@ The record of run F3 is ``runs/signoff_make_third.txt``. CI ran on a clean
 clone of commit 32ba10e, which changes only documents, records and the
 tool notes after 96a0c3c, with an empty HOME, in 494 s.
 
-5.4 Not checked
+6.4 Not checked
 ---------------
 
-Everything listed in section 5.3 still holds for release 1.1 but its last
+Everything listed in section 6.3 still holds for release 1.1 but its last
 item, which the chained budgets close. In addition:
 
 * 2,654 of the 8,200 delay cells stand on paths that hold without them
@@ -646,7 +781,7 @@ item, which the chained budgets close. In addition:
   own constraints and, at the top, in flat timing, with the estimate that
   a path without its delay cells loses their delay and nothing else.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 of Headsail-IMP is the impairment engine ``impairment_engine``
@@ -660,7 +795,7 @@ project's own checks passed (``runs/signoff_make_second.txt``, run F2). The
 block is 218.592 by 438.480 um in ASAP7 and runs at 1.0 GHz, with an AXI
 clock of 500 MHz.
 
-6.1 Hand-off views
+7.1 Hand-off views
 ------------------
 
 The views are given in the following table. They are built from committed
@@ -688,7 +823,7 @@ block, and the lane pair's one budget set with its flat slacks at every
 instance. The flat timing record of the final layouts is
 ``runs/impairment_engine_flat_timing_fourth.txt``.
 
-6.2 Checks and results
+7.2 Checks and results
 ----------------------
 
 The checks of run F2 are given in the following table.
@@ -725,7 +860,7 @@ The record of run F2 is ``runs/signoff_make_second.txt``. CI ran on a
 clean clone of commit bdb4826, which adds the coverage check to CI and
 changes no design or flow file, with an empty HOME, in 512 s.
 
-6.3 Not checked
+7.3 Not checked
 ---------------
 
 The following were not checked, or were checked only in part:

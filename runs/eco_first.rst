@@ -106,7 +106,7 @@ whole ``make eco``, with three mappings and proofs, took 2 min 30 s.
 
 The change's own configuration (``signoff/impairment_engine_eco.toml``)
 ran in the patched copy. Its figures are in the release record
-(Headsail-IMP releases, section 2).
+(Headsail-IMP releases, section 3).
 
 5. Not checked
 ==============

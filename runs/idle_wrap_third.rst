@@ -2,9 +2,9 @@
 .. idle_wrap_third.rst : the repair's third layout round
 .. ============================================================================
 
-=================================================================
-Runs V18, F15 and V19: the bench without the override, flat hold
-=================================================================
+=====================================================================
+Runs V18 to V20, F15 and F16: the bench, flat hold and the releases
+=====================================================================
 
 1. Locked bench without the parameter override
 ==============================================
@@ -181,14 +181,49 @@ identically in that form. The sign-off logs are
 results with the own checks' last lines are
 ``signoff_make_repair_third.txt`` and ``signoff_make_f512_repair_third.txt``.
 
-4. Not checked
+4. Release runs F16 and V20
+===========================
+
+With the records of F15 and V19 committed (commit 4f07106), ``make signoff
+SIGNOFF_RELEASE=1 SIGNOFF_THREADS=5`` (run F16) and ``make signoff-f512
+SIGNOFF_RELEASE=1 SIGNOFF_THREADS=4`` (run V20) ran side by side on clean
+clones of that commit with empty build folders. Every routed DEF and GDS,
+and the change's DEF, equal F14's (and so F15's) and V19's byte for byte.
+Each sign-off ended as follows, with its record check comparing against
+the committed figures::
+
+   SIGNOFF PASS lane_pair: 27 passed (record 16 of 16), also in the change's patched copy
+   SIGNOFF PASS statistics: 27 passed (record 16 of 16), also in the change's patched copy
+   SIGNOFF PASS impairment_engine: 29 passed (record 17 of 17)
+   SIGNOFF PASS impairment_engine_eco: 31 passed (lock 2 of 2, record 17 of 17)
+   SIGNOFF PASS lane_pair_f512: 27 passed (record 16 of 16)
+   SIGNOFF PASS statistics_f512: 27 passed (record 16 of 16)
+   SIGNOFF PASS impairment_engine_f512: 29 passed (record 17 of 17)
+
+F16 passed 25 of 25 steps in 13,819 s and V20 22 of 22 in 13,319 s. The
+figures of flat timing, the clock report, the IR split, the SLVT share,
+utilization, channels, scan shift and spare cells read equal to F15's and
+V19's. The clones had no lock
+folder beside them when the runs started, so the lock check of seven of
+the eight sign-off runs compared nothing and stood N/A. The folder was
+linked beside them during the runs, the changed top's run (which started
+later) passed the check, and ``signoff run signoff/NAME.toml --only lock``
+on both clones afterwards passed 3 of 3 items at all six levels. The
+excerpts are ``LEVEL_signoff_release_repair.txt``,
+``LEVEL_f512_signoff_release_repair.txt``,
+``impairment_engine_eco_signoff_release_repair.txt``,
+``signoff_make_release_repair.txt`` and
+``signoff_make_f512_release_repair.txt``, with the lock check's N/A line
+reworded there.
+
+5. Not checked
 ==============
 
 * No crosstalk analysis was run, in the project's timing or in sign-off.
 * The three control mutants of section 1 survive the bench. Mutant 99 is
   caught by the new proof, and 94 and 109 have their premises proved, but
   none is proved harmless at the ports.
-* Runs F15 and V19 predate the descriptor port's proof. It was run alone
+* Runs F15, V19, F16 and V20 predate the descriptor port's proof. It was run alone
   (``make build/formal/descriptor_port.bounded.result`` and the induction
   task), and ``make formal-demos`` was run for its patch and the flow-state
   patch only.
@@ -210,4 +245,4 @@ results with the own checks' last lines are
 * The derivative's top insertion delay (323.4 ps against the plan's aim
   of 290) was not traced.
 * F15 did not rebuild the base's layouts from an empty folder, because
-  F14 had, from the same layout inputs.
+  F14 had, from the same layout inputs. F16 did, with equal layouts.

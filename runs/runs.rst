@@ -1208,6 +1208,83 @@ they are estimates. n/a marks a figure that the stage does not give.
      - 0
      - 3809.1
      - 26,186
+   * - F16
+     - 4f07106
+     - lane_pair
+     - make signoff SIGNOFF_RELEASE=1 from an empty build folder, release 1.3.2; SIGNOFF PASS against the release bars (27), also in the change's patched copy
+     - +26.6
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 3513.5
+     - 21,415
+   * - F16
+     - 4f07106
+     - statistics
+     - SIGNOFF PASS, release bars (27), also in the change's patched copy
+     - +9.5
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 1938.7
+     - 12,014
+   * - F16
+     - 4f07106
+     - impairment_engine
+     - SIGNOFF PASS, release bars (29)
+     - +45.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 3898.0
+     - 28,001
+   * - F16
+     - 4f07106
+     - impairment_engine_eco
+     - the change in metal, SIGNOFF PASS, release bars (31)
+     - +44.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 3898.0
+     - 28,001
+   * - V20
+     - 4f07106
+     - lane_pair_f512
+     - make signoff-f512 SIGNOFF_RELEASE=1 from an empty build folder, release 1.4.1; SIGNOFF PASS, release bars (27)
+     - +24.1
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3563.7
+     - 21,934
+   * - V20
+     - 4f07106
+     - statistics_f512
+     - SIGNOFF PASS, release bars (27)
+     - +23.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 2222.9
+     - 14,832
+   * - V20
+     - 4f07106
+     - impairment_engine_f512
+     - SIGNOFF PASS, release bars (29); all 22 steps PASS
+     - +54.2
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3809.1
+     - 26,186
 
 Cells are the placed standard cells without taps, fill and macros. The
 synthesis rows give the first synthesis of each level, with registers kept
@@ -1359,6 +1436,8 @@ failed, with the clock report. Run F15 was made from a clean clone of
 commit a74f8ab on F14's layout build, whose stages were unchanged and were
 not redone, and run V19 from a clean clone of commit a895b3d with an empty
 build folder. F15's layouts are therefore F14's, and V19's routed DEFs
-equal V18's byte for byte at all three levels. The three runs are
-recorded in ``idle_wrap_third.rst``.
+equal V18's byte for byte at all three levels. The release runs F16 and
+V20 of releases 1.3.2 and 1.4.1 were made from clean clones of commit
+4f07106 with empty build folders, and their layouts equal F14's and V19's
+byte for byte. The five runs are recorded in ``idle_wrap_third.rst``.
 

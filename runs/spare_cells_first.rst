@@ -111,7 +111,7 @@ delay cells, which the band groups serve with delay cells and buffers.
 
 Placed cells with and without the spares, and the cost of the spares in
 the sign-off runs G5, are given in the release record (Headsail-IMP
-releases, section 3.2).
+releases, section 4.2).
 
 4. Not checked
 ==============
