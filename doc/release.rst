@@ -117,7 +117,8 @@ beside the clones and compared nothing (N/A). It was run again on the
 same clones afterwards (``signoff run signoff/NAME.toml --only lock``)
 and passed at all six levels, and the changed top's own run passed it.
 The proof of the descriptor port's gap rule (commit eb3dd15) came after
-the release commit and is not in run V20.
+the release commit and is not in run V20. On a clean clone of commit
+3a87b05, ``make formal`` passed all 6 tasks with it.
 
 1.4 Not checked
 ---------------

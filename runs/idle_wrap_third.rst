@@ -223,10 +223,10 @@ reworded there.
 * The three control mutants of section 1 survive the bench. Mutant 99 is
   caught by the new proof, and 94 and 109 have their premises proved, but
   none is proved harmless at the ports.
-* Runs F15, V19, F16 and V20 predate the descriptor port's proof. It was run alone
-  (``make build/formal/descriptor_port.bounded.result`` and the induction
-  task), and ``make formal-demos`` was run for its patch and the flow-state
-  patch only.
+* Runs F15, V19, F16 and V20 predate the descriptor port's proof. On a
+  clean clone of commit 3a87b05, ``make formal`` passed all 6 tasks (top
+  induction 1,397 s) and ``make formal-demos`` passed 14 of 14 patches,
+  the new one included, outside any sign-off run.
 * The base clock report's partition offsets miss the plan's 10 ps. The
   top's detailed route log of F14's layout, which F15 signed off, reads::
 
